@@ -1,0 +1,650 @@
+Kalemie-PUR interface
+=====================
+
+Kalemie-PUR is the pulse processor of a 16-element SDD spectrometer. It
+takes 16 lanes of 14-bit ADC samples, one sample per lane every two core
+cycles, and delivers time-ordered events on a 32-bit valid/ready port and
+a 2048-bin energy spectrum behind an AXI4-Lite slave. This document gives
+what you can see at the ports and registers of both levels, ``pur_top``
+and the partition ``pur_group``, and it is the reference for the
+testbench and its model. Numbers that a test needs are given here once.
+
+Notation
+--------
+
+A *sample* is one value of one lane, taken in a core cycle in which
+``adc_valid`` is high. Samples of a lane are numbered ``n`` from the start
+of the lane's fill (see `Fill`_). ``x(n)`` is the ADC code of sample
+``n``, and ``x(m) = 0`` for every ``m < 0``. All arithmetic is on signed
+integers without loss unless a width is given. ``floor`` rounds toward
+minus infinity, so ``>>>`` is ``floor(v / 2^s)``. ``sat20(v)`` clamps ``v``
+to the range -524,288 to 524,287.
+
+The lanes are numbered 0 to 15 in the order of the anodes of the linear
+detector. Lane ``i`` is lane ``i mod LANES`` of group ``i / LANES``, with
+``LANES = 4``. Lanes ``i - 1`` and ``i + 1`` are its neighbors, across
+group boundaries too; lanes 0 and 15 have one neighbor each.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 150 MHz
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges on rising edges of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``aresetn``
+     - in
+     - 1
+     -
+     - AXI reset, active low
+   * - ``adc_data``
+     - in
+     - 224
+     - clk
+     - lane ``i`` in bits ``14i+13:14i``, unsigned code 0 to 16383
+   * - ``adc_valid``
+     - in
+     - 1
+     - clk
+     - samples present, high in every second cycle
+   * - ``evt_data``
+     - out
+     - 32
+     - clk
+     - event word
+   * - ``evt_valid``
+     - out
+     - 1
+     - clk
+     - event word present
+   * - ``evt_ready``
+     - in
+     - 1
+     - clk
+     - event word taken
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     -
+     -
+     - aclk
+     - write channels: ``awaddr`` (16), ``awvalid``, ``awready``, ``wdata`` (32), ``wstrb`` (4), ``wvalid``, ``wready``, ``bresp`` (2), ``bvalid``, ``bready``
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     -
+     -
+     - aclk
+     - read channels: ``araddr`` (16), ``arvalid``, ``arready``, ``rdata`` (32), ``rresp`` (2), ``rvalid``, ``rready``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - test controls, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 25
+     - clk, aclk
+     - scan chains, see `Test`_
+
+The AXI4-Lite slave has no ``awprot`` or ``arprot`` input, since no access
+depends on them.
+
+Clocks and resets
+-----------------
+
+``aclk`` is synchronous to ``clk``. Every path between the two is timed as
+a single cycle of ``clk``, and no synchronizer stands between them.
+
+Each reset is taken through a two-stage synchronizer of its own clock,
+in assertion and in release, so a reset acts two to four cycles of its
+clock after the port changes and every reset change inside the block is
+launched by a clock edge. You must hold ``rst_n`` low for at least 16
+``clk`` cycles and ``aresetn`` low for at least 8 ``aclk`` cycles
+(107 ns each). A shorter pulse may be missed or act on part of the logic.
+The derivation is in the plan, section *Resets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` low, ``aresetn`` high
+     - All core-domain logic returns to its reset state: the lanes, the
+       partition registers, the top registers, the counters, the pending
+       events, the event buffers, the spectrum queues and the timestamp.
+       ``evt_valid`` is low from the reset's action until an event is
+       ready after it. The spectrum bins keep their values, except that an
+       increment in flight may be lost. The AXI slave keeps running: it
+       holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
+       while the core domain is in reset, and an access that it accepted
+       before the reset and has not answered is answered with SLVERR.
+   * - ``aresetn`` low, ``rst_n`` high
+     - The AXI slave returns to idle with ``s_axi_bvalid`` and
+       ``s_axi_rvalid`` low and the ready outputs low. An access that
+       already reached the core domain completes there, and its response
+       is discarded. The core domain keeps processing samples.
+   * - both low
+     - Both of the above.
+   * - the first access after a reset ends
+     - The ready outputs rise only once both domains are out of reset, a
+       few ``aclk`` cycles after the later release. An access offered in
+       the first ``aclk`` cycle after a release waits and then completes
+       with OKAY against the reset state, so a read returns the reset
+       value.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Timestamps
+----------
+
+The timestamp counter counts ``clk`` edges modulo 2^32. The first rising
+edge of ``clk`` at which ``rst_n`` is high after a core reset is edge 0.
+The timestamp of a sample is the number of the edge that captures it, so
+a sample on ``adc_data`` with ``adc_valid`` high in the cycle that ends
+with edge ``e`` has timestamp ``e``. Samples that arrive while the core
+reset is acting are ignored.
+
+Sample cadence
+--------------
+
+A sample is taken in each cycle in which ``adc_valid`` is high, unless a
+sample was taken in the cycle before, in which case ``adc_valid`` is
+ignored in that cycle. ``adc_valid`` may stay low for any number of
+cycles. The filters count samples, not cycles, so a gap lengthens every
+window in time. Timestamps still give the cycle of each sample.
+
+Lane processing
+---------------
+
+Each lane applies, once per sample, the following steps. The settings
+``k``, ``g``, ``offset``, ``trap_shift``, ``kf`` and ``bl_shift`` come
+from the block registers and are the same in every lane. ``threshold``,
+``hysteresis`` and ``enable`` belong to the lane.
+
+Fill
+~~~~
+
+A lane starts to fill after a core reset and after every accepted write
+to ``FILTER`` or ``FAST``. Its sample numbers then restart at 0, the
+history of ``x`` is taken as zero, and the trapezoid, the baseline and the
+fast filter start from zero. While ``n < 2k + g`` the lane is *filling*:
+it gives no trigger and is not live. An event that is open when a fill
+starts ends with ``lane_pileup`` at once, so the top drops it.
+
+Fast filter and trigger
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   F(n) = sum(x(n-j), j = 0 .. kf-1) - sum(x(n-j), j = kf .. 2kf-1)
+
+The trigger logic holds an *armed* flag, set at the start of a fill. At
+sample ``n``, if armed and ``F(n) >= threshold``, the sample is a trigger
+candidate and armed is cleared. If not armed and
+``F(n) < threshold - hysteresis``, armed is set. A candidate is a trigger
+when the lane is enabled and not filling. The armed flag runs whether or
+not the lane is enabled.
+
+Trapezoid and baseline
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   D(n) = x(n) - x(n-k)
+   T(n) = T(n-1) + D(n) - D(n-k-g),   T(-1) = 0
+   r(n) = T(n) - (B(n) >>> 8)
+   P(n) = sat20(r(n) >>> trap_shift)
+
+A step of height ``A`` at sample ``s`` gives ``T = kA`` on the flat top,
+samples ``s + k - 1`` to ``s + k + g - 1``, and ``T = 0`` again from
+sample ``s + 2k + g - 1``. ``P(n)`` is the lane's restored trapezoid,
+``lane_trap``.
+
+The baseline ``B`` is held with eight fraction bits and starts at zero.
+After a sample at which the lane was live (see below) and gave no
+trigger,
+
+::
+
+   B(n+1) = B(n) + ((256 T(n) - B(n)) >>> bl_shift)
+
+and otherwise ``B(n+1) = B(n)``.
+
+Inspector
+~~~~~~~~~
+
+Each trigger restarts a dead timer, which covers the ``2k + g - 1``
+samples after the trigger. The lane is *live* at sample ``n`` when it is
+enabled, not filling, and no trigger fell in the ``2k + g - 1`` samples
+before ``n``. A trigger at a live sample is *clean*.
+
+A lane has at most one event open. A trigger at sample ``t`` opens one
+and, if an event was open, first ends that one with ``lane_pileup`` at
+``t``. The event that opened at ``t``:
+
+- gives ``lane_peak`` at sample ``t + offset``;
+- is vetoed if ``lane_veto`` arrives while it is open;
+- ends at sample ``t + 2k + g - 1`` with ``lane_accept`` if its trigger
+  was clean and it was not vetoed, and with ``lane_pileup`` otherwise,
+  unless a later trigger ended it first.
+
+So every trigger within ``2k + g - 1`` samples of an earlier one rejects
+both pulses, whether or not the earlier one had been accepted already.
+Clearing ``enable`` stops new triggers, and an open event runs to its
+verdict.
+
+Each lane presents its results to the top once per sample. ``lane_trig``,
+``lane_peak``, ``lane_accept`` and ``lane_pileup`` are each high for
+exactly one core cycle per event. ``lane_trap`` holds ``P(n)`` and
+``lane_live`` holds the lane's live state at ``n`` for the two cycles of
+sample ``n``, and a strobe for sample ``n`` comes with them. The number
+of cycles from a sample at ``adc_data`` to its lane outputs is the same in
+every lane of every partition.
+
+Neighbor sums and vetoes
+------------------------
+
+The top register ``COINC`` gives the coincidence window ``W``, 0 to
+``W_MAX`` = 4 samples. The top decides, for the triggers of each sample
+``t`` in order, which lanes keep their events and which are claimed by a
+neighbor.
+
+1. A lane ``j`` that triggers at ``t`` is claimed by a neighbor ``i``
+   that holds a kept event whose trigger fell at ``t - W`` to ``t - 1``
+   and that did not itself trigger at ``t``. Where both neighbors
+   qualify, the one with the earlier trigger claims ``j``, and at equal
+   times the lower lane.
+2. The other lanes that trigger at ``t`` form runs of adjacent lanes.
+   Each run is split into groups of three from its lower end. The middle
+   lane of a group of three keeps its event and claims both others. Of a
+   remaining pair the lower lane keeps and claims the upper. A remaining
+   single lane keeps alone.
+3. Every claimed lane receives ``lane_veto`` for the event that the
+   trigger opened, so its inspector ends that event with ``lane_pileup``.
+
+Only a keeper claims, and each trigger is claimed at most once, so each
+trapezoid enters exactly one kept sum. Three lanes triggered by one photon
+in the same sample give one event from the middle lane. A chain staggered
+in time (lanes 4, 5 and 6 at ``t``, ``t + 1`` and ``t + 2``) gives one
+event from lane 4 with lanes 4 and 5, and one from lane 6.
+
+The sum of keeper ``i`` at sample ``n`` is
+
+::
+
+   S(n) = P_i(n) + c_left P_(i-1)(n) + c_right P_(i+1)(n)
+
+where ``c_left`` and ``c_right`` are 1 for the neighbors that its event
+claimed. The sum is 22 bits signed and exact. Its event is *tainted*,
+and will be dropped, if a lane that it claimed was not live at the
+claimed trigger, or triggers again after the claim up to and including
+the sample of the keeper's ``lane_peak``.
+
+Events
+------
+
+For each lane the top holds one pending event. It takes the timestamp and
+the live-interval tag at ``lane_trig`` and ``S(t + offset)`` at
+``lane_peak``. It commits the event at ``lane_accept`` when the lane is a
+keeper and the event is not tainted, and drops it otherwise. A committed
+event goes to its group's event buffer, which holds 128 events, and to its
+group's spectrum queue.
+
+Each event leaves on ``evt_data`` as two words, first ``word0`` and then
+``word1``, with no other word between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - ``word0``
+     - 31:0
+     - timestamp of the keeper's trigger
+   * - ``word1``
+     - 31:28
+     - keeper lane, 0 to 15
+   * - ``word1``
+     - 27:22
+     - live-interval tag at the trigger
+   * - ``word1``
+     - 21:0
+     - sum ``S``, signed
+
+Events leave in the order of their timestamps, compared modulo 2^32. At
+equal timestamps the lower group goes first, and within a group the lower
+lane. The order is exact while no buffered event is older than 2^31
+cycles. An event leaves no earlier than ``L_MAX`` = 512 cycles after its
+timestamp. ``evt_data`` holds still while ``evt_valid`` is high and
+``evt_ready`` is low. A committed event that finds its buffer full is
+dropped and counted in ``EVENT_DROPS``. While ``evt_ready`` stays high
+the port can take one word per cycle.
+
+Spectrum
+--------
+
+The spectrum has 2048 bins of 32 bits. A committed event with sum ``S``
+increments bin 0 when ``S < 0``, else bin ``min(S >> SPECTRUM_CTRL.shift,
+2047)``. Bins saturate at 2^32 - 1. Committed events wait in a queue of
+``LANES`` entries for each group, and the queues are served in
+round-robin order of groups, one increment per four cycles at most. A
+committed event that finds its queue full is not counted in the spectrum
+and is counted in ``SPECTRUM_DROPS``. A legal setting never fills a queue,
+since it allows at most 16 commits per ``2k + g`` samples.
+
+Bin ``b`` is the AXI word at ``0x8000 + 4b``. A read returns the bin. A
+write sets the bin to ``wdata``, so writing 0 clears it. With
+``SPECTRUM_CTRL.read_clear`` set, a read returns the bin and clears it.
+Bins ``2m`` and ``2m + 1`` share one memory word. An access to either bin
+of a word that an increment holds waits until the increment has written
+it, so a read returns the value after the increment, and a clear or write
+is never undone. An increment writes only its own bin.
+
+Registers
+---------
+
+Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``,
+word aligned, with bits 1:0 ignored. A write with ``s_axi_wstrb`` other
+than 4'hF changes nothing and is answered with SLVERR. Every other access
+is answered with OKAY. Unused addresses read as zero and ignore writes.
+Writes and reads are served one at a time. When a read and a write are
+offered in the same cycle, the write goes first. ``s_axi_awready`` and
+``s_axi_wready`` rise together, only when both an address and data are
+offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Region
+   * - 0x0000 to 0x03FF
+     - top control and status
+   * - 0x0400 to 0x07FF
+     - livetime counters and snapshots
+   * - 0x1000 to 0x1FFF
+     - partition windows, 0x400 bytes for each group, group ``g`` at ``0x1000 + 0x400 g``
+   * - 0x8000 to 0x9FFF
+     - spectrum, one word for each bin
+
+Top control and status
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x50550404
+     - 31:16 0x5055, 15:8 groups, 7:0 lanes per group
+   * - 0x004
+     - ``COINC``
+     - RW
+     - 2
+     - 2:0 ``W``; a written value above ``W_MAX`` is stored as ``W_MAX``
+   * - 0x008
+     - ``SPECTRUM_CTRL``
+     - RW
+     - 0
+     - 3:0 ``shift``, 8 ``read_clear``
+   * - 0x00C
+     - ``INTERVAL``
+     - RW
+     - 0
+     - read: 5:0 tag; a write of any value starts a new live interval
+   * - 0x010
+     - ``TIMESTAMP``
+     - R
+     - 0
+     - the timestamp counter when the read reaches the core domain
+   * - 0x014
+     - ``EVENT_COUNT``
+     - R
+     - 0
+     - events sent on the event port, modulo 2^32
+   * - 0x020 + 4g
+     - ``EVENT_DROPS[g]``
+     - RW
+     - 0
+     - events of group ``g`` lost to a full buffer, saturating; a write clears it
+   * - 0x030 + 4g
+     - ``SPECTRUM_DROPS[g]``
+     - RW
+     - 0
+     - events of group ``g`` lost to a full queue, saturating; a write clears it
+
+Livetime
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Contents
+   * - 0x400 + 4i
+     - ``LIVE[i]``
+     - core cycles with lane ``i`` live
+   * - 0x440 + 4i
+     - ``TRIGGERS[i]``
+     - triggers of lane ``i``
+   * - 0x480 + 4i
+     - ``ACCEPTS[i]``
+     - events committed with lane ``i`` as keeper
+   * - 0x4C0
+     - ``REALTIME``
+     - core cycles
+   * - 0x500 + offset
+     - ``SNAP_*``
+     - the snapshot of the counter at 0x400 + offset
+
+The counters are read only, reset to zero and wrap modulo 2^32. A write
+to ``INTERVAL`` acts in one core cycle: every counter is copied to its
+snapshot and restarts from zero with that cycle, and the tag steps by one
+modulo 64. An event carries the tag that was in effect at its trigger.
+
+Partition window
+~~~~~~~~~~~~~~~~
+
+Each group has a window of 256 words. Words 0x00 to 0x0F hold the block
+settings: a write to one of them through any group's window is loaded
+into all four partitions in the same cycle, so the settings are always
+the same in every group. A read returns the addressed group's copy.
+Words 0x10 and up belong to the group. The word index ``w`` is at byte
+``0x1000 + 0x400 g + 4w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``FILTER``
+     - RW, block
+     - 0x00140810
+     - 6:0 ``k``, 13:8 ``g``, 23:16 ``offset``, 26:24 ``trap_shift``
+   * - 0x01
+     - ``FAST``
+     - RW, block
+     - 1
+     - 2:0 ``kf - 1``
+   * - 0x02
+     - ``BASELINE``
+     - RW, block
+     - 4
+     - 3:0 ``bl_shift``
+   * - 0x10 + l
+     - ``THRESHOLD[l]``
+     - RW
+     - 0x00400100
+     - 15:0 ``threshold``, 31:16 ``hysteresis``, both unsigned
+   * - 0x20 + l
+     - ``LANE_CTRL[l]``
+     - RW
+     - 0
+     - 0 ``enable``
+   * - 0x30 + l
+     - ``BASELINE_VALUE[l]``
+     - R
+     - 0
+     - ``B >>> 8`` of lane ``l``, 22 bits signed, sign-extended
+   * - 0x40
+     - ``GROUP_INFO``
+     - R
+     - 4
+     - 7:0 lanes per group
+
+A write to ``FILTER`` is refused, and the register keeps its value, unless
+all of these hold:
+
+- ``2 <= k <= 64``;
+- ``2k + g >= 8 LANES`` (32), which holds the whole block to one commit
+  per four cycles;
+- ``offset >= W_MAX + 4``, so that a veto lands before the flat top is
+  sampled;
+- ``k - 1 + W_MAX <= offset <= k + g - 1``, so that a neighbor triggered
+  up to ``W_MAX`` samples later is on its flat top at the sample and the
+  keeper still is.
+
+So ``g`` must be at least ``W_MAX``. ``FAST`` and ``BASELINE`` take every
+value. An accepted write to ``FILTER`` or ``FAST`` starts a fill in every
+lane. Refused writes are answered with OKAY, and you can read the
+register back to see whether a write was taken.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - increment against an AXI read, write or clear of the same bin or its partner
+     - the AXI access waits for the increment's write; the read sees the
+       incremented value, and the increment never undoes a write or a clear
+   * - two commits in one group in one cycle
+     - the lower lane is written to the buffer first
+   * - a full event buffer
+     - the event is dropped and counted in ``EVENT_DROPS``
+   * - a full spectrum queue
+     - the event is not counted in the spectrum and is counted in ``SPECTRUM_DROPS``
+   * - equal timestamps at the merge
+     - lower group first
+   * - neighbors triggered in the same sample
+     - step 2 of `Neighbor sums and vetoes`_
+   * - a trigger inside an open window
+     - the open event ends with ``lane_pileup`` with the new ``lane_trig``,
+       and the new event will end with ``lane_pileup`` too
+   * - a veto and a new trigger in the same lane within the loop latency
+     - the order is free, since both events end with ``lane_pileup``
+   * - ``adc_valid`` in two adjacent cycles
+     - the second is ignored (see `Sample cadence`_)
+   * - the over-range code 14'h3FFF
+     - a sample like any other
+   * - an AXI read and write in the same cycle
+     - the write first
+   * - a write to a block setting through two groups' windows
+     - served one at a time, the later one holds
+   * - the timestamp counter at 2^32
+     - wraps; order is kept while no buffered event is older than 2^31 cycles
+   * - a livetime, trigger or accept counter at 2^32
+     - wraps
+   * - a drop counter at 2^32 - 1
+     - saturates
+   * - a spectrum bin at 2^32 - 1
+     - saturates
+
+Test
+----
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. For scan
+shift, both are 1 and both clocks run at 25 MHz. ``test_mode`` then holds
+both reset synchronizer outputs inactive. Scan chain ``c`` runs from
+``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 are the partitions' (4
+for each group, group ``g`` at ``4g`` to ``4g + 3``), chains 16 to 23 are
+the top's ``clk`` chains and chain 24 the ``aclk`` chain. The RTL
+declares the scan ports, with the outputs low. The flow connects the
+chains after placement.
+
+Partition ports
+---------------
+
+The partition ``pur_group`` has one clock, ``clk``, and every input and
+output is registered at its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset from the top, active low, a timed input
+   * - ``adc_data``, ``adc_valid``
+     - in
+     - 14 x ``LANES``, 1
+     - samples from the top's ADC registers
+   * - ``lane_trap``
+     - out
+     - 20 x ``LANES``
+     - ``P(n)`` of each lane
+   * - ``lane_trig``, ``lane_peak``, ``lane_accept``, ``lane_pileup``
+     - out
+     - ``LANES`` each
+     - event strobes
+   * - ``lane_live``
+     - out
+     - ``LANES``
+     - live state
+   * - ``lane_veto``
+     - in
+     - ``LANES``
+     - one-cycle veto pulse from the tree
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_read``
+     - in
+     - 1 each
+     - configuration request, one cycle
+   * - ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 8, 32
+     - word index and write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, at the pins two cycles after the request is at the pins
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - test
