@@ -36,4 +36,25 @@ package pur_pkg;
   localparam int CFG_AW = 8;
   localparam int BLOCK_WORDS = 16;
 
+  // Top level: reset synchronizer depth, AXI address width, ID register
+  localparam int RESET_STAGES = 2;
+  localparam int AXI_AW = 16;
+  localparam logic [15:0] ID_CODE = 16'h5055;
+
+  // Partition lane pipeline
+  // Cycles from a sample at the partition's adc_data pins to the cycle in
+  // which its results are in the partition output registers
+  localparam int GROUP_LATENCY = 8;
+  // Width of BASELINE_VALUE, the baseline without its fraction bits
+  localparam int BASE_W = 21;
+  // Trapezoid before baseline restoration, enough for k = 64 at full scale
+  localparam int TRAP_SUM_W = 21;
+  // Longest fast filter rise, in samples
+  localparam int FAST_MAX = 8;
+
+  // Event path: events per event buffer, spectrum bins
+  localparam int BUFFER_EVENTS = 128;
+  localparam int SPECTRUM_BINS = 2048;
+  localparam int BIN_W = 11;
+
 endpackage
