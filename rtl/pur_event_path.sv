@@ -17,6 +17,7 @@ module pur_event_path
   input  logic [CHANNELS-1:0]        lane_pileup,
   input  logic [CHANNELS-1:0]        lane_live,
   output logic [CHANNELS-1:0]        lane_veto,
+  input  logic                       sample_valid,
   // settings and time
   input  logic [TS_W-1:0]            timestamp,
   input  logic [TAG_W-1:0]           tag,
@@ -52,6 +53,25 @@ module pur_event_path
     end
   end
 
+  // Follow the partitions' sample cadence
+  // The rule is the partitions' own, applied to adc_valid as it reaches their
+  // pins, and the result is delayed to arrive with the lane outputs.
+  logic                     sample_taken;
+  logic                     sample_taken_q;
+  logic [GROUP_LATENCY-1:0] sample_delay;
+
+  assign sample_taken = sample_valid && !sample_taken_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_taken_q <= 1'b0;
+      sample_delay <= '0;
+    end else begin
+      sample_taken_q <= sample_taken;
+      sample_delay <= {sample_delay[GROUP_LATENCY-2:0], sample_taken};
+    end
+  end
+
   // Decide claims and vetoes, add neighbor sums
   logic [CHANNELS-1:0]       sum_left;
   logic [CHANNELS-1:0]       sum_right;
@@ -75,6 +95,7 @@ module pur_event_path
     .lane_accept     (lane_accept),
     .lane_pileup     (lane_pileup),
     .lane_live       (lane_live),
+    .sample_new      (sample_delay[GROUP_LATENCY-1]),
     .coinc_w         (coinc_w),
     .lane_veto       (lane_veto),
     .sum_left        (sum_left),

@@ -11,6 +11,7 @@ module pur_sum_tree
   input  logic [CHANNELS-1:0]         lane_accept,
   input  logic [CHANNELS-1:0]         lane_pileup,
   input  logic [CHANNELS-1:0]         lane_live,
+  input  logic                        sample_new,
   input  logic [2:0]                  coinc_w,
   output logic [CHANNELS-1:0]         lane_veto,
   input  logic [CHANNELS-1:0]         sum_left,
@@ -37,6 +38,7 @@ module pur_sum_tree
   logic [CHANNELS-1:0] accept_c1;
   logic [CHANNELS-1:0] pileup_c1;
   logic [CHANNELS-1:0] live_c1;
+  logic                sample_c1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < CHANNELS; i++) begin
@@ -51,12 +53,14 @@ module pur_sum_tree
       accept_c1 <= '0;
       pileup_c1 <= '0;
       live_c1 <= '0;
+      sample_c1 <= 1'b0;
     end else begin
       trig_c1 <= lane_trig;
       peak_c1 <= lane_peak;
       accept_c1 <= lane_accept;
       pileup_c1 <= lane_pileup;
       live_c1 <= lane_live;
+      sample_c1 <= sample_new;
     end
   end
 
@@ -66,9 +70,8 @@ module pur_sum_tree
   logic [CHANNELS-1:0] held;
   logic [AGE_W-1:0]    window;
 
-  // Ages count core cycles at two per sample, so the window is 2W cycles. A gap
-  // in adc_valid inside the window lets a trigger W samples old fall outside.
-  assign window = {coinc_w, 1'b0};
+  // Ages count samples, so a gap in adc_valid never shortens the window
+  assign window = AGE_W'(coinc_w);
 
   always_comb begin
     for (int i = 0; i < CHANNELS; i++) begin
@@ -201,8 +204,8 @@ module pur_sum_tree
       for (int i = 0; i < CHANNELS; i++) begin
         if (trig_c2[i]) begin
           held_kept[i] <= keep_next[i];
-          held_age[i] <= AGE_W'(2);
-        end else if (held_age[i] != AGE_MAX) begin
+          held_age[i] <= AGE_W'(1);
+        end else if (sample_c1 && held_age[i] != AGE_MAX) begin
           held_age[i] <= held_age[i] + 1'b1;
         end
       end

@@ -288,6 +288,7 @@ module pur_top
     .lane_pileup         (lane_pileup),
     .lane_live           (lane_live),
     .lane_veto           (lane_veto),
+    .sample_valid        (group_adc_valid[1]),
     .timestamp           (timestamp),
     .tag                 (tag),
     .coinc_w             (coinc_w),
