@@ -300,7 +300,8 @@ Events
 ------
 
 For each lane the top holds one pending event. It takes the timestamp and
-the live-interval tag at ``lane_trig`` and ``S(t + offset)`` at
+the live-interval tag at ``lane_trig``, the tag being the one in effect
+when the trigger reaches the top, 10 cycles after its sample, and ``S(t + offset)`` at
 ``lane_peak``. It commits the event at ``lane_accept`` when the lane is a
 keeper and the event is not tainted, and drops it otherwise. A committed
 event goes to its group's event buffer, which holds 128 events, and to its
@@ -331,7 +332,11 @@ Each event leaves on ``evt_data`` as two words, first ``word0`` and then
 Events leave in the order of their timestamps, compared modulo 2^32. At
 equal timestamps the lower group goes first, and within a group the lower
 lane. The order is exact while no buffered event is older than 2^31
-cycles. An event leaves no earlier than ``L_MAX`` = 512 cycles after its
+cycles and while ``adc_valid`` keeps its cadence. The merge waits 512
+cycles for older events, and an event can take up to about 400 cycles
+from its sample to the merge at the longest window, so gaps in
+``adc_valid`` that add up to more than about 100 cycles within one window
+can put events out of order. An event leaves no earlier than ``L_MAX`` = 512 cycles after its
 timestamp. ``evt_data`` holds still while ``evt_valid`` is high and
 ``evt_ready`` is low. A committed event that finds its buffer full is
 dropped and counted in ``EVENT_DROPS``. While ``evt_ready`` stays high
@@ -463,7 +468,8 @@ Livetime
 The counters are read only, reset to zero and wrap modulo 2^32. A write
 to ``INTERVAL`` acts in one core cycle: every counter is copied to its
 snapshot and restarts from zero with that cycle, and the tag steps by one
-modulo 64. An event carries the tag that was in effect at its trigger.
+modulo 64. An event carries the tag that was in effect when its trigger
+reached the top, the same interval in which ``TRIGGERS`` counted it.
 
 Partition window
 ~~~~~~~~~~~~~~~~
@@ -531,7 +537,9 @@ all of these hold:
   up to ``W_MAX`` samples later is on its flat top at the sample and the
   keeper still is.
 
-So ``g`` must be at least ``W_MAX``. ``FAST`` and ``BASELINE`` take every
+So ``g`` must be at least ``W_MAX``. A write to a partition word takes
+effect with the samples that reach the partition after it, and samples
+already inside the partition finish with the old settings. ``FAST`` and ``BASELINE`` take every
 value. An accepted write to ``FILTER`` or ``FAST`` starts a fill in every
 lane. Refused writes are answered with OKAY, and you can read the
 register back to see whether a write was taken.
