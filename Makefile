@@ -1,0 +1,35 @@
+# Kalemie-PUR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: all help
+all: pur_group-place
+
+help:
+	@echo "make LEVEL-synth | -floorplan | -pdn | -scan | -global-place | -stitch | -repair | -place"
+	@echo "     LEVEL-cts | -global-route | -route | -views | -picture | -runtimes   (LEVEL: pur_group$(if $(wildcard flow/pur_top/pur_top.mk), or pur_top))"
+	@echo "make check-floorplan | test-check-floorplan"
+
+include tools/tools.mk
+include flow/common/flow.mk
+include flow/pur_group/pur_group.mk
+ifneq ($(wildcard flow/pur_top/pur_top.mk),)
+include flow/pur_top/pur_top.mk
+endif
+
+# Floorplan and scan check on the placed partition, and its faulty case
+.PHONY: check-floorplan test-check-floorplan
+check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
+	LEVEL=pur_group BUILD_DIR=$(BUILD)/pur_group CHECK_DEF=$(BUILD)/pur_group/8_detail_place.def \
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+test-check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
+	OPENROAD=$(OPENROAD) tests/check_floorplan_test.sh

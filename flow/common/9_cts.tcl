@@ -1,0 +1,28 @@
+# Clock tree
+
+source flow/common/init.tcl
+
+read_lefs
+open_stage 8_detail_place $late_corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+set_propagated_clock [all_clocks]
+
+# Read the constraints again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+hook after_cts
+report_stage 9_cts
+report_worst_slack -min -digits 3
+save_stage 9_cts

@@ -1,0 +1,114 @@
+# Stage rules for both levels
+
+# Each stage depends on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when a checksum changes, so a stage is redone when the content
+# of an input changes, never for a newer date alone.
+FORCE:
+.PHONY: FORCE
+
+# $(call content_stamp,STAMP,INPUTS)
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(TOOL_VERSIONS)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$(notdir $$@) changed"; fi
+endef
+
+# $(call layout_stage,LEVEL,SCRIPT[,NAME]): run flow/common/SCRIPT.tcl, log it and record its time
+define layout_stage
+LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=$($(1)_FLOW_SDC) FLOW_HOOKS=$(PNR_HOOKS) FLOW_THREADS=$(FLOW_THREADS) \
+	scripts/run_step.sh $(BUILD)/$(1) $(or $(3),$(2)) $(PNR_RUN) flow/common/$(2).tcl
+endef
+
+# $(call level_flow,LEVEL): the stages of one level. Before the call, the level sets
+# LEVEL_RTL, LEVEL_FLOW_SDC, LEVEL_SDC_FILES and LEVEL_LEFS (netlist summary).
+define level_flow
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_COMMON := flow/common/init.tcl flow/$(1)/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/1_synth,$$($(1)_RTL) $$($(1)_SDC_FILES) $(SYNTH_SCRIPT) scripts/netlist_summary.py))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
+	$$(call synthesis,$(1))
+	$(PYTHON) scripts/netlist_summary.py $$@ $$(addprefix --lef ,$$($(1)_LEFS)) --out $(BUILD)/$(1)/1_synth.summary
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/2_floorplan,$(BUILD)/$(1)/1_synth.v $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/2_floorplan.tcl flow/common/tracks.tcl flow/$(1)/floorplan.tcl))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan
+	$$(call layout_stage,$(1),2_floorplan)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/3_pdn,$(BUILD)/$(1)/2_floorplan.odb $$($(1)_COMMON) flow/common/3_pdn.tcl flow/$(1)/pdn.tcl))
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/3_pdn
+	$$(call layout_stage,$(1),3_pdn)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/4_scan_replace,$(BUILD)/$(1)/3_pdn.odb $$($(1)_COMMON) flow/common/4_scan_replace.tcl))
+$(BUILD)/$(1)/4_scan_replace.odb: $(BUILD)/$(1)/stamps/4_scan_replace
+	$$(call layout_stage,$(1),4_scan_replace)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/5_global_place,$(BUILD)/$(1)/4_scan_replace.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/5_global_place.tcl))
+$(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/stamps/5_global_place
+	$$(call layout_stage,$(1),5_global_place)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/6_scan_stitch,$(BUILD)/$(1)/5_global_place.odb $$($(1)_COMMON) flow/common/6_scan_stitch.tcl))
+$(BUILD)/$(1)/6_scan_stitch.odb: $(BUILD)/$(1)/stamps/6_scan_stitch
+	$$(call layout_stage,$(1),6_scan_stitch)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/7_repair,$(BUILD)/$(1)/6_scan_stitch.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/7_repair.tcl))
+$(BUILD)/$(1)/7_repair.odb: $(BUILD)/$(1)/stamps/7_repair
+	$$(call layout_stage,$(1),7_repair)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/8_detail_place,$(BUILD)/$(1)/7_repair.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/8_detail_place.tcl))
+$(BUILD)/$(1)/8_detail_place.odb: $(BUILD)/$(1)/stamps/8_detail_place
+	$$(call layout_stage,$(1),8_detail_place)
+$(BUILD)/$(1)/8_detail_place.def: $(BUILD)/$(1)/8_detail_place.odb
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/9_cts,$(BUILD)/$(1)/8_detail_place.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/9_cts.tcl))
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
+	$$(call layout_stage,$(1),9_cts)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/10_global_route,$(BUILD)/$(1)/9_cts.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/10_global_route.tcl))
+$(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/stamps/10_global_route
+	$$(call layout_stage,$(1),10_global_route)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/11_detail_route,$(BUILD)/$(1)/10_global_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/11_detail_route.tcl))
+$(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/stamps/11_detail_route
+	$$(call layout_stage,$(1),11_detail_route)
+
+# Abstract views from the routed level, or from an earlier stage named on the command line
+# (make LEVEL_VIEWS_STAGE=9_cts LEVEL-views), each corner in a session of its own
+$(1)_VIEWS_STAGE ?= 11_detail_route
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/views,$(BUILD)/$(1)/$$($(1)_VIEWS_STAGE).odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/views.tcl))
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/views
+	VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_CORNER= $$(call layout_stage,$(1),views,views_lef)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
+	VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_CORNER=$$* $$(call layout_stage,$(1),views,views_$$*)
+
+# Picture of the placed level
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture,$(BUILD)/$(1)/8_detail_place.def flow/common/picture.tcl))
+$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/stamps/picture
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/8_detail_place.def PICTURE=$$@ \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-repair $(1)-place \
+	$(1)-cts $(1)-global-route $(1)-route $(1)-views $(1)-picture $(1)-runtimes
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-scan: $(BUILD)/$(1)/4_scan_replace.odb
+$(1)-global-place: $(BUILD)/$(1)/5_global_place.odb
+$(1)-stitch: $(BUILD)/$(1)/6_scan_stitch.odb
+$(1)-repair: $(BUILD)/$(1)/7_repair.odb
+$(1)-place: $(BUILD)/$(1)/8_detail_place.odb
+$(1)-cts: $(BUILD)/$(1)/9_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/10_global_route.odb
+$(1)-route: $(BUILD)/$(1)/11_detail_route.odb
+$(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib
+$(1)-picture: $(BUILD)/$(1)/$(1)_placed.png
+$(1)-runtimes:
+	@cat $(BUILD)/$(1)/runtimes.txt
+endef
+
+# $(call level_checks,LEVEL): equivalence of the synthesized netlist
+define level_checks
+.PHONY: $(1)-equiv
+$(1)-equiv: $(BUILD)/$(1)/1_synth.v
+	$$(call equivalence,$(1))
+endef

@@ -1,0 +1,143 @@
+# Flow set-up for both levels
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Corner names of the cell and SRAM views
+set corner_cells {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+set corner_srams {
+    slow slow_1p08V_125C
+    typ typ_1p20V_25C
+    fast fast_1p32V_m55C
+}
+
+# Flip-flops and their scan twins
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Settings of the level
+set srams {}
+set blocks {}
+set extra_lefs {}
+set flow_corners {slow}
+source flow/$level/settings.tcl
+
+proc sram_lef {name} {
+    return $::kit_dir/sg13g2_sram/lef/$name.lef
+}
+
+proc sram_lib {name corner} {
+    return $::kit_dir/sg13g2_sram/lib/${name}_[dict get $::corner_srams $corner].lib
+}
+
+proc cell_lib {corner} {
+    return $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $::corner_cells $corner].lib
+}
+
+# Liberty of hardened blocks: build/BLOCK/BLOCK_CORNER.lib
+proc block_lib {name corner} {
+    return build/$name/${name}_$corner.lib
+}
+
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        puts "flow: hook $name"
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+proc read_views {{corners {}}} {
+    if {$corners eq ""} { set corners $::flow_corners }
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set files [list [cell_lib $corner]]
+        foreach name $::srams { lappend files [sram_lib $name $corner] }
+        foreach name $::blocks { lappend files [block_lib $name $corner] }
+        foreach file $files {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $file
+            } else {
+                read_liberty $file
+            }
+        }
+    }
+}
+
+proc read_lefs {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach name $::srams { read_lef [sram_lef $name] }
+    foreach name $::blocks { read_lef build/$name/$name.lef }
+    foreach file $::extra_lefs { read_lef $file }
+}
+
+proc set_wire_values {} {
+    source $::platform_dir/setRC.tcl
+}
+
+# Read the flow's constraints, or an SDC given by name
+proc read_constraints {{file ""}} {
+    if {$file eq ""} { set file $::env(FLOW_SDC) }
+    read_sdc $file
+    hook after_sdc
+}
+
+proc open_stage {name {corners {}}} {
+    read_views $corners
+    read_db $::build_dir/$name.odb
+    set_wire_values
+    read_constraints
+}
+
+proc save_stage {name {def 0}} {
+    if {[llength [[ord::get_db_block] getGlobalConnects]] > 0} {
+        global_connect
+    }
+    write_db $::build_dir/$name.odb
+    if {$def} {
+        write_def $::build_dir/$name.def
+    }
+    puts "flow: wrote $::build_dir/$name.odb"
+}
+
+proc report_stage {name} {
+    set file $::build_dir/reports/$name.rpt
+    file mkdir [file dirname $file]
+    report_worst_slack -max -digits 3 > $file
+    report_tns -digits 3 >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $file
+    report_design_area >> $file
+    puts [format "flow: %s worst setup slack %.3f ns, total %.3f ns" $name [worst_slack -max] [total_negative_slack -max]]
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_design_area
+}
+
+proc all_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::scan_twins $master] || $master in [dict values $::scan_twins]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+set_thread_count $threads
