@@ -98,7 +98,7 @@ Top-level ports
      - test controls, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 25
+     - 29
      - clk, aclk
      - scan chains, see `Test`_
 
@@ -594,8 +594,8 @@ In functional operation ``scan_en`` and ``test_mode`` are 0. For scan
 shift, both are 1 and both clocks run at 25 MHz. ``test_mode`` then holds
 both reset synchronizer outputs inactive. Scan chain ``c`` runs from
 ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 15 are the partitions' (4
-for each group, group ``g`` at ``4g`` to ``4g + 3``), chains 16 to 23 are
-the top's ``clk`` chains and chain 24 the ``aclk`` chain. The RTL
+for each group, group ``g`` at ``4g`` to ``4g + 3``), chains 16 to 27 are
+the top's ``clk`` chains and chain 28 the ``aclk`` chain. The RTL
 declares the scan ports, with the outputs low. The flow connects the
 chains after placement.
 

@@ -28,7 +28,7 @@ package pur_pkg;
 
   // Scan chains
   localparam int GROUP_CHAINS = 4;
-  localparam int TOP_CLK_CHAINS = 8;
+  localparam int TOP_CLK_CHAINS = 12;
   localparam int TOP_ACLK_CHAINS = 1;
   localparam int SCAN_CHAINS = GROUPS * GROUP_CHAINS + TOP_CLK_CHAINS + TOP_ACLK_CHAINS;
 
