@@ -75,14 +75,16 @@ set band_high [expr {$north_y - $sram_halo}]
 set west [get_ports $west_pins]
 set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" $band_low $band_high]
 
-# Put the lane pins at the south end of the east edge, the rest above them
+# Put the lane pins at the north end of the east edge, the rest below them
+# Groups 2 and 3 are mirrored about the x-axis in the top, so the lane pins
+# of groups 1 and 2 then face the die's center line.
 set ends [get_ports $end_pins]
-set split [expr {$core_lly + $end_pin_share * $core_height}]
-set_io_pin_constraint -pin_names $ends -region [format "right:%.2f-%.2f" $core_lly $split]
+set split [expr {$core_ury - $end_pin_share * $core_height}]
+set_io_pin_constraint -pin_names $ends -region [format "right:%.2f-%.2f" $split $core_ury]
 set placed [lmap port [concat $west $ends] { get_full_name $port }]
 set others [lmap port [get_ports *] {
     if {[get_full_name $port] in $placed} continue
     set port
 }]
-set_io_pin_constraint -pin_names $others -region [format "right:%.2f-%.2f" $split $core_ury]
+set_io_pin_constraint -pin_names $others -region [format "right:%.2f-%.2f" $core_lly $split]
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
