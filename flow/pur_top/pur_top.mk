@@ -1,0 +1,51 @@
+# Top build
+
+pur_top_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The top's own RTL: every module that pur_top instantiates, but the partition
+pur_top_MODULES := $(filter-out pur_group,$(shell awk '$$1 ~ /^pur_/ && $$2 ~ /^u_/ {print $$1}' rtl/pur_top.sv))
+pur_top_RTL := rtl/pur_pkg.sv $(filter-out rtl/pur_pkg.sv,$(sort rtl/pur_top.sv \
+	$(foreach module,$(pur_top_MODULES),$(shell $(PYTHON) scripts/rtl_files.py $(module) rtl))))
+
+
+# The partition's abstract views, or its floorplan outline until they exist
+ifeq ($(words $(wildcard $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib))),4)
+pur_top_PARTITION_LEF := $(BUILD)/pur_group/pur_group.lef
+pur_top_PARTITION_LIB := $(BUILD)/pur_group/pur_group_slow.lib
+pur_top_PARTITION_VIEWS := $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib)
+else
+pur_top_PARTITION_LEF := $(BUILD)/pur_top/pur_group_outline.lef
+pur_top_PARTITION_LIB := $(BUILD)/pur_top/pur_group_outline_slow.lib
+pur_top_PARTITION_VIEWS := $(pur_top_PARTITION_LEF) $(pur_top_PARTITION_LIB)
+endif
+
+pur_top_SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(pur_top_PARTITION_LIB)
+pur_top_SYNTH_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef) \
+	$(pur_top_PARTITION_LEF)
+pur_top_LEFS := $(filter-out %tech.lef,$(pur_top_SYNTH_LEFS))
+
+# Redo every stage when the partition's views change, as for the constraints
+pur_top_FLOW_SDC := constraints/pur_top.flow.sdc
+pur_top_SDC_FILES := constraints/pur_top.flow.sdc constraints/pur_top.func.sdc constraints/pur_top.shift.sdc \
+	$(pur_top_PARTITION_VIEWS)
+
+$(eval $(call level_flow,pur_top))
+
+# Stitch the top's chains by clock, and build its clock trees with aclk delayed
+# to clk, with the level's own scripts. These replace the recipes of the shared
+# stages, so make warns of the overrides.
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/pur_top/5_global_place.odb $(pur_top_COMMON) rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl))
+$(BUILD)/pur_top/6_scan_stitch.odb: $(BUILD)/pur_top/stamps/6_scan_stitch_top
+	$(call layout_stage,pur_top,../pur_top/6_scan_stitch,6_scan_stitch)
+
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/pur_top/9_cts.tcl))
+$(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
+	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
+
+# Outline and wireless timing view of the partition from its power grid stage
+$(BUILD)/pur_top/pur_group_outline.lef $(BUILD)/pur_top/pur_group_outline_slow.lib &: $(BUILD)/pur_group/3_pdn.odb flow/pur_top/outline.tcl
+	LEVEL=pur_group BUILD_DIR=$(BUILD)/pur_group FLOW_SDC=$(pur_group_FLOW_SDC) OUTLINE_DIR=$(BUILD)/pur_top \
+	FLOW_THREADS=$(FLOW_THREADS) scripts/run_step.sh $(BUILD)/pur_top 0_outline $(PNR_RUN) flow/pur_top/outline.tcl

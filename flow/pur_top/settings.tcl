@@ -1,0 +1,90 @@
+# Top settings
+
+# Views
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set flow_corners {slow}
+
+# Outline
+set aspect_ratio 1.6
+set top_utilization 0.70
+set end_space 10.08
+set channel 10.08
+set strip_width 25.44
+set partition_halo 1.44
+
+# Top SRAMs in two stacks of face-to-face pairs along the east edge
+set event_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set spectrum_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set pair_channel 90.0
+set pair_gap 10.08
+set sram_halo 10.0
+
+# Pins
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+set east_pins_share 0.8
+
+# Routing
+set signal_layers Metal1-TopMetal1
+set clock_layers Metal2-TopMetal1
+set channel_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Power grid
+set rail_width 0.44
+set strap_width 3.0
+set strap_pitch 60.48
+set strap_offset 12.0
+set cross_width 5.0
+set cross_pitch 60.48
+set cross_offset 30.0
+set sram_strap_width 2.0
+set sram_strap_pitch 15.12
+
+# Placement
+set place_density 0.70
+set place_seed 1
+
+# Scan chains as the package declares them, the partitions' first
+set package_file [open rtl/pur_pkg.sv]
+set package [read $package_file]
+close $package_file
+foreach name {GROUPS GROUP_CHAINS TOP_CLK_CHAINS TOP_ACLK_CHAINS} {
+    if {![regexp "localparam int $name = (\\d+);" $package -> value]} {
+        error "settings: no $name in the package"
+    }
+    set package_value($name) $value
+}
+set scan_first_chain [expr {$package_value(GROUPS) * $package_value(GROUP_CHAINS)}]
+set scan_chains_clk $package_value(TOP_CLK_CHAINS)
+set scan_chains_aclk $package_value(TOP_ACLK_CHAINS)
+set scan_chain_max 1000
+
+# Clock tree and repair
+set hold_margin 0.05
+set setup_margin 0.0
+
+# Corners from the clock tree on
+set late_corners {slow fast}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cluster_size 8
+set tree_max_skew 0.15
+set sram_clock_advance 0.5
+set sram_clock_buffer sg13g2_buf_4
+set aclk_delay_cell sg13g2_dlygate4sd3_1
+set aclk_delay_cells_max 12
+
+# Global routing capacity cut by layer
+set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Take the partition's abstract views once all exist, else its floorplan outline
+set blocks {pur_group}
+foreach file {pur_group.lef pur_group_slow.lib pur_group_typ.lib pur_group_fast.lib} {
+    if {![file exists build/pur_group/$file]} {
+        set blocks {}
+    }
+}
+if {$blocks eq ""} {
+    lappend extra_lefs $build_dir/pur_group_outline.lef
+}
