@@ -1,0 +1,424 @@
+Kalemie-PUR implementation plan
+===============================
+
+Kalemie-PUR is the digital pulse processor of a 16-element SDD
+spectrometer ASIC in IHP SG13G2. It takes 16 lanes of 14-bit ADC samples
+at 75 MS/s, finds pulses with a fast filter, measures their energy with a
+trapezoidal filter, rejects pile-up, adds back charge that is shared
+between adjacent anodes, and delivers time-ordered events and a 2048-bin
+energy spectrum. The core clock runs at 150 MHz, so every lane has exactly
+two core cycles per sample. The behaviour at the ports and registers is
+specified in *Kalemie-PUR interface*. This document gives the structure,
+the floorplan, the clocking and the budgets, with their derivations.
+
+Levels and names
+----------------
+
+The block is built in two levels. The partition ``pur_group`` is one
+channel group of ``LANES`` lanes, hardened once and placed four times in
+the top level ``pur_top`` as ``u_group0`` to ``u_group3``, group 0 at the
+south. The top holds the neighbor-sum tree, the event path, the spectrum,
+the livetime counters and the configuration port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``pur_top``, ``pur_group``
+   * - Sizing parameter
+     - ``LANES`` in ``pur_pkg``, 2 to 4, never overridden at an instance
+   * - Clocks
+     - ``clk`` (6.666 ns), ``aclk`` (13.332 ns)
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 40 ns)
+   * - Resets
+     - ``rst_n`` (core), ``aresetn`` (AXI), both active low
+   * - Port prefixes
+     - ``adc_``, ``evt_``, ``s_axi_``, ``scan_``, ``test_mode``, and in the partition ``lane_`` and ``cfg_``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``pur_lane``
+     - partition
+     - one lane: ``pur_baseline``, ``pur_fast_filter``, ``pur_trap_filter``, ``pur_inspector``
+   * - ``pur_group_regs``
+     - partition
+     - the partition window and the checks on the block settings
+   * - ``pur_adc_input``
+     - top
+     - ADC input registers of one group, in the west strip
+   * - ``pur_event_path``
+     - top
+     - ``pur_sum_tree``, ``pur_event_pending``, four ``pur_event_writer``, ``pur_event_merge``, ``pur_spectrum``
+   * - ``pur_livetime``, ``pur_timestamp``
+     - top
+     - counters, snapshots, live-interval tag, cycle counter
+   * - ``pur_axi_slave``, ``pur_cfg_bridge``, ``pur_top_regs``
+     - top
+     - AXI4-Lite on ``aclk``, the core-domain configuration bus and its decode
+   * - ``pur_reset_sync``
+     - top
+     - one for each reset
+   * - ``pur_sram_2p``, ``pur_sram_1p``, ``pur_clock_gate``
+     - both
+     - wrappers of the SRAM macros and of ``sg13g2_slgcp_1``
+
+Clocks
+------
+
+Both clocks come from the chip clock generator. ``aclk`` is ``clk``
+divided by two, with its rising edges on rising edges of ``clk``, so every
+path between the two domains is an ordinary single-cycle path of 6.666 ns.
+The SDC creates both clocks on their ports with a common waveform origin
+and no clock groups, and sign-off is told that they are related. There is
+no multicycle path. The partitions use ``clk`` only.
+
+The lane registers that change once per sample are clocked through
+``pur_clock_gate`` with the sample strobe as enable, so they see a 75 MHz
+gated clock. They are still timed at the full period. The four lane
+strobes and the registers that track the sample phase run on ``clk``,
+which keeps each strobe exactly one core cycle wide.
+
+Resets
+------
+
+Each reset is sampled as data by a two-stage synchronizer of its own
+domain (``pur_reset_sync``), so that assertion and release are both
+launched by a clock edge and every reset change inside the block is timed
+by recovery and removal checks. No flip-flop of one domain is cleared by
+the other domain's reset. The synchronized core reset leaves the top
+through one register for each partition and enters the partition on its
+``rst_n`` pin, where it is registered once more at the edge. In ``shift``
+mode ``test_mode`` holds both synchronizer outputs and the partition's
+edge register inactive, so that shifting never resets a flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the core reset
+     - ``clk`` edges after the pin changes
+   * - synchronizer, two stages
+     - 2
+   * - top logic cleared or released
+     - 2
+   * - distribution register to a partition
+     - 3
+   * - partition edge register, partition logic cleared or released
+     - 4
+   * - AXI slave sees the core state (one ``aclk`` edge, every second ``clk`` edge)
+     - up to 6
+
+The minimum low time must let every register see the reset and every
+handshake that it clears come to rest. The longest chain is the AXI
+slave's view of the core reset, which needs 6 edges to begin and must see
+the reset at one ``aclk`` edge at least, plus the synchronizer's
+uncertainty of one edge on a pin that changes between edges. That is 9
+``clk`` cycles. The specification asks for 16 ``clk`` cycles (107 ns),
+which leaves margin for the partition's own pipeline to be held in reset
+for several cycles. The AXI reset needs 2 ``aclk`` edges through its
+synchronizer and one more for the slave's outputs, so 4 ``aclk`` cycles
+would do, and the specification asks for 8 (107 ns), the same time as the
+core reset, so that a board can drive both from one pulse.
+
+Lane pipeline
+-------------
+
+A lane runs one step per sample. The fast filter keeps its ``2 kf`` most
+recent samples in flip-flops (16 at most). The energy filter keeps its
+delay line in one two-port 256x32 SRAM. The word written at sample ``n``
+holds ``x(n)`` and ``D(n) = x(n) - x(n - k)``, and two taps are read per
+sample, ``x(n - k)`` and ``D(n - k - g)``. Port A writes in one cycle of
+the sample and reads ``x(n - k)`` in the other, and port B reads
+``D(n - k - g)``. Taps older than the fill start are masked to zero, so
+the SRAM contents after power-up never reach the filter.
+
+The inspector keeps a dead timer of ``2k + g - 1`` samples, restarted at
+every trigger, and at most one open event. Its state machine uses an
+output-coded state assignment, in which ``lane_accept`` and
+``lane_pileup`` are state flip-flops that drive the partition pins
+directly. The encoding follows *An Application of Synthesis Method of
+Multilevel Combinational Circuits to Realization of Combinational Part of
+Combined Mealy and Moore Model of Finite State Machine* (section 1) and
+the PAL study on combining output registers with automaton memory.
+
+Every partition input and output is registered at the partition edge.
+The latency from a sample at the partition's ``adc_data`` pins to its
+results in the partition output registers is ``GROUP_LATENCY`` = 8 cycles
+in every lane of every instance, so that sample-to-trigger latency and
+timestamps line up across the block.
+
+Veto loop
+---------
+
+The veto must land in the inspector before the flat top is sampled, and
+the loop from a partition's trapezoid output register to the veto
+register in its inspector is fixed at 8 cycles at most. The pipeline uses
+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - partition output register (``lane_trap``, ``lane_trig``)
+   * - 1
+     - tree input register in the top
+   * - 2
+     - trigger ages and neighbor window flags
+   * - 3
+     - claim decision
+   * - 4
+     - veto output register in the top
+   * - 5
+     - veto register in the inspector
+
+Five cycles are less than three samples. The register check
+``offset >= W_MAX + 4`` therefore holds the flat-top sample at least one
+sample after the veto of a neighbor that triggered ``W_MAX`` samples late.
+Of the loop's cycles, the two wire crossings (0 to 1 and 4 to 5) each
+take a full cycle, and they are the ones that must close for groups 0 and
+3 as well as for groups 1 and 2.
+
+Top level
+---------
+
+The tree registers all 16 trapezoids and triggers (336 bits) as they
+arrive, decides claims for the triggers of each sample by the rule of the
+specification, and returns ``lane_veto``. The sums are formed in later
+cycles, since they are needed only at ``lane_peak``. Each lane has one
+pending event, which takes its timestamp and tag at ``lane_trig``, its sum
+at ``lane_peak`` and its verdict at ``lane_accept`` or ``lane_pileup``.
+
+Each group has an event writer and a two-port 256x32 event buffer. Since
+the filter settings are common to the whole block, every lane reaches its
+verdict a fixed time after its trigger and each buffer fills in timestamp
+order. The merge keeps a head register for each buffer and sends the
+oldest head when it is at least ``L_MAX`` = 512 cycles old and every
+non-empty buffer has its head loaded. The longest time from a trigger to
+its event in a head register is the window of at most ``2 x 64 + 63 =
+191`` samples (382 cycles), plus the pending and writer pipeline and a
+writer queue of ``LANES`` events (8 cycles), which is well under 512.
+
+The spectrum increments one bin per committed event by read, hold, add
+and write on a single-port 256x64 SRAM, four cycles in all. The queues
+hold ``LANES`` events for each group and are served in round-robin order.
+At the bound ``2k + g >= 8 LANES`` samples, the 16 lanes commit at most
+16 events per 64 cycles, exactly one per four cycles, so a legal setting
+never fills a queue.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+   * - trapezoid delay line, one per lane
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4 per partition, 16 in all
+     - 702.83 x 136.97
+   * - event buffer, one per group
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4 in the top
+     - 702.83 x 136.97
+   * - spectrum, 512 bins each
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4 in the top
+     - 784.48 x 118.78
+
+All 24 are instantiated behind ``pur_sram_2p`` and ``pur_sram_1p``, with
+BIST inputs inactive and ``A_DLY`` and ``B_DLY`` tied to 1 as the
+datasheet requires.
+
+At the slow corner the clock-to-output time is 5.25 to 5.5 ns. A read
+path from the macro to a flip-flop beside it takes 5.5 ns plus the setup
+of the flip-flop (about 0.15 ns), the uncertainty (0.2 ns) and 5% of late
+derate on the macro (0.28 ns), 6.13 ns of the 6.666 ns period. Every read
+output is therefore captured by a flip-flop with no logic in between.
+The input hold time is about 0.85 ns on the address and 1.03 ns on data
+and bit mask at the slow corner (0.34 and 0.40 ns at the fast corner).
+The SRAM clock pins are driven from an earlier branch of the clock tree
+than the registers, as early as the tree allows (about 0.5 ns inside a
+partition at the slow corner). That adds the advance to the read path's
+margin, and a data pin driven by a flip-flop beside the macro then sees
+its data about 0.5 + 0.3 = 0.8 ns after the macro's edge, 0.28 ns short of
+the 1.03 ns hold time plus the 0.05 ns uncertainty. Delay cells placed
+beside the SRAM inputs make up that difference, at the top in the pair
+channels.
+
+Floorplan
+---------
+
+The die is a rectangle of width 1.6 times its height. The four partitions
+stand in a column along the west edge, group 0 at the south, with 10 um
+channels between them, since no signal crosses a channel. West of the
+column a strip of top rows, about 25 um wide, holds the ADC input
+registers and the ``adc_valid`` buffers beside each partition's ADC pins.
+Each partition has its ADC pins on its west edge and every other pin on
+its east edge, with the lane pins at the south end of that edge. Groups 2
+and 3 are placed mirrored about the x-axis, so the lane pins of groups 1
+and 2 lie beside the die's horizontal center line and those of groups 0
+and 3 about 500 um from it.
+
+The top region fills the east side at full height. The tree sits at its
+west side on the center line, with the merge, spectrum engine, AXI slave
+and registers east of it, and the event port and AXI4-Lite pins on the
+east edge. The eight top SRAMs stand flush with the east edge in two
+stacks at the north and south ends. Each stack is two face-to-face pairs
+with one macro of each pair mirrored, so the two pin edges of a pair share
+one channel of about 90 um, which holds the capture flip-flops, the hold
+delay cells and the spectrum's read-modify-write datapath. The SRAMs leave
+a corridor of 130 to 210 um on their west side for the lane buses of
+groups 0 and 3. Inside a partition, two delay-line SRAMs lie along its
+north edge and two along its south edge with pins facing inward, and the
+lane logic fills the band between them.
+
+Power
+-----
+
+A partition routes signals on Metal1 to Metal5 and carries its grid on
+Metal5 (horizontal, crossing the SRAMs' Metal4 supply pins) and TopMetal1,
+whose straps are the partition's supply pins. The top routes signals up to
+TopMetal1 and carries power on TopMetal1 and TopMetal2. It joins the
+partitions from TopMetal2 and its own SRAMs through Metal5 straps over
+each macro. The static drops of the two levels add, so the 3% budget is
+shared out as 1.5% inside a partition and 1.5% in the top.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Chains stay within one clock domain,
+so no lockup latch is needed, and hold at most 1,000 flip-flops. A
+partition has 4 chains of about 560 flip-flops. The top has about 9,200
+``clk`` flip-flops, so it has 12 ``clk`` chains of about 770 and one
+``aclk`` chain, 29 chains in all at the top's ports. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+``pur_clock_gate``, with ``scan_en`` on their test input. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. In
+``func`` both are 0.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+   * - ``adc_*``
+     - 2.7 ns input delay on ``clk``, into the top's ADC registers
+   * - ``evt_*``
+     - 3.3 ns input and output delay on ``clk``, ``evt_ready`` and the outputs registered
+   * - ``s_axi_*``
+     - 6.7 ns input and output delay on ``aclk``
+   * - ``scan_*`` in ``shift``
+     - 10 ns input and output delay
+   * - uncertainty
+     - setup 0.2 ns on ``clk``, 0.4 ns on ``aclk``, hold 0.05 ns, OCV 5%
+
+Partition port budgets
+----------------------
+
+One set of budgets serves all four instances. Every partition pin is
+registered on both sides, so a path across the boundary runs from a
+flip-flop in one level to a flip-flop in the other, through the pin and
+the top's wire. The partition keeps about a third of the period for its
+side, and the top gets the rest for its wires and buffers, which must
+close for groups 0 and 3, whose lane pins lie about 500 um farther from
+the tree than those of groups 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - input and output delay outside the partition, ``func``
+     - 0.66 T = 4.40 ns
+   * - left inside the partition, uncertainty included
+     - T - 4.40 = 2.27 ns (34%)
+   * - minimum input delay, minimum output delay
+     - 0.1 ns, 0.0 ns
+   * - ``shift``, all ports
+     - 0.66 x 40 ns = 26.4 ns
+   * - reference
+     - the mean clock arrival at the partition's registers
+
+The 2.27 ns inside covers a pin-to-flip-flop path of the input buffer and
+a short wire (about 0.5 ns at the slow corner) and a flip-flop-to-pin path
+of clock-to-output and an output buffer (about 0.8 ns). The 4.40 ns
+outside covers a wire of up to about 1.5 mm with repeaters at the slow
+corner, which is more than the distance from the lane pins of groups 0
+and 3 to the tree. ``rst_n`` is a timed input with the same budget.
+
+Outline
+-------
+
+The outline follows from the measured areas of the first synthesis
+(runs record *Trial synthesis*). Flip-flops are counted at the area of
+their scan twins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - partition cells, flip-flops as scan flip-flops
+     - 220,226 um2 (10,399 cells, 2,232 flip-flops)
+   * - partition SRAMs, four
+     - 385,067 um2
+   * - partition core at 62% starting utilization
+     - 976,279 um2
+   * - partition core height, 132 rows of 3.78 um
+     - 498.96 um
+   * - partition core width, on the site grid
+     - 1,956.96 um
+   * - partition outline with its margins
+     - 1,966.56 x 506.52 um
+   * - column of four partitions and three 10.08 um channels
+     - 2,056.32 um high
+   * - die height, with end spaces rounded to rows
+     - 2,079.00 um
+   * - die width at 1.6 times the height
+     - 3,326.40 um
+   * - die area (the specification's limit 7.0 mm2)
+     - 6.916 mm2
+   * - top cells, flip-flops as scan flip-flops, and top SRAMs
+     - 887,423 + 757,789 um2
+   * - top region east of the column and ADC strip
+     - 1,332.96 x 2,079 um, 59.4% utilized
+
+The plan's estimate of 25,000 cells for a partition was high. With
+``LANES`` = 4, the largest value allowed, the partition synthesizes to
+10,399 cells, so ``LANES`` stays at 4 and the partition is narrower than
+planned (1,957 um against 2,310 um). The top came out larger than
+planned, 43,007 cells and 9,289 flip-flops against 28,000 and 5,400,
+mostly because of the 3,264 flip-flops of the livetime counters and their
+snapshots and the 5,088 of the event path. The column height sets the die,
+since the top region fits at 59% against the 70% budget, and the die
+stays within 7 mm2 by 84,000 um2 (1.2%). The outline is frozen at RTL
+freeze and never grows.
+
+The late change
+---------------
+
+The expected change makes the ADC over-range code freeze the lane's
+baseline and veto the lane for a programmable hold-off, held in a new
+partition register. It goes into an unused block word of the partition
+window (words 0x03 to 0x0F), so the top's broadcast already reaches it
+and the top RTL is unchanged. The partition keeps whitespace from its 62%
+start for the new cells, which are placed and routed incrementally on the
+frozen database with outline, pins and SRAM placement kept, and
+``lane_live`` reports the hold-off as dead time.
