@@ -16,8 +16,9 @@ all: pur_group-place
 
 help:
 	@echo "make LEVEL-synth | -floorplan | -pdn | -scan | -global-place | -stitch | -repair | -place"
-	@echo "     LEVEL-cts | -global-route | -route | -views | -picture | -runtimes   (LEVEL: pur_group$(if $(wildcard flow/pur_top/pur_top.mk), or pur_top))"
-	@echo "make check-floorplan | test-check-floorplan"
+	@echo "     LEVEL-cts | -global-route | -route | -final | -gds | -views | -picture | -runtimes   (LEVEL: pur_group$(if $(wildcard flow/pur_top/pur_top.mk), or pur_top))"
+	@echo "make LEVEL-equiv | -equiv-final | -check-flow"
+	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
 
 include tools/tools.mk
 include flow/common/flow.mk
@@ -33,3 +34,9 @@ check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 test-check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
 	OPENROAD=$(OPENROAD) tests/check_floorplan_test.sh
+
+# Flow check on the final partition, and its faulty case
+.PHONY: test-check-flow
+test-check-flow: $(BUILD)/pur_group/final.odb
+	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) MODES="$(pur_group_MODES)" tests/check_flow_test.sh
+include scripts/ci.mk

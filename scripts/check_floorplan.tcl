@@ -193,8 +193,8 @@ foreach inst $macros {
     }
 }
 
-# Pins: ADC pins west between the SRAMs, lane pins at the south end of the east edge, the rest above
-set split [expr {$core_lly + $end_pin_share * ($core_ury - $core_lly)}]
+# Pins: ADC pins west between the SRAMs, lane pins at the north end of the east edge, the rest below
+set split [expr {$core_ury - $end_pin_share * ($core_ury - $core_lly)}]
 set misplaced {}
 set signal_layer_names {}
 set in_range 0
@@ -221,22 +221,22 @@ foreach bterm [$block getBTerms] {
     set side ""
     if {[um [$box xMin]] <= $die_llx + 0.005} { set side west }
     if {[um [$box xMax]] >= $die_urx - 0.005} { set side east }
-    set want east_upper
+    set want east_lower
     foreach pattern $west_pins {
         if {[string match $pattern $name]} { set want west }
     }
     foreach pattern $end_pins {
-        if {[string match $pattern $name]} { set want east_lower }
+        if {[string match $pattern $name]} { set want east_upper }
     }
     switch $want {
         west {
             if {$side ne "west"} { lappend misplaced "$name not on the west edge" }
         }
-        east_lower {
-            if {$side ne "east" || $y > $split + 0.01} { lappend misplaced "$name not at the south end of the east edge" }
-        }
         east_upper {
-            if {$side ne "east" || $y < $split - 0.01} { lappend misplaced "$name not on the east edge above the lane pins" }
+            if {$side ne "east" || $y < $split - 0.01} { lappend misplaced "$name not at the north end of the east edge" }
+        }
+        east_lower {
+            if {$side ne "east" || $y > $split + 0.01} { lappend misplaced "$name not on the east edge below the lane pins" }
         }
     }
     foreach bpin [$bterm getBPins] {

@@ -7,6 +7,11 @@ open_stage 6_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# Buffer the ports where the level asks for it
+if {$port_buffers} {
+    buffer_ports
+}
+
 # Mend slew, load and fanout, then setup
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -1,5 +1,7 @@
 # Stage rules for both levels
 
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when a checksum changes, so a stage is redone when the content
 # of an input changes, never for a newer date alone.
@@ -60,7 +62,7 @@ $(BUILD)/$(1)/8_detail_place.odb: $(BUILD)/$(1)/stamps/8_detail_place
 	$$(call layout_stage,$(1),8_detail_place)
 $(BUILD)/$(1)/8_detail_place.def: $(BUILD)/$(1)/8_detail_place.odb
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/9_cts,$(BUILD)/$(1)/8_detail_place.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/9_cts.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/9_cts,$(BUILD)/$(1)/8_detail_place.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/9_cts.tcl flow/common/sram_clock.tcl))
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
 	$$(call layout_stage,$(1),9_cts)
 
@@ -71,6 +73,18 @@ $(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/stamps/10_global_route
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/11_detail_route,$(BUILD)/$(1)/10_global_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/11_detail_route.tcl))
 $(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/stamps/11_detail_route
 	$$(call layout_stage,$(1),11_detail_route)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/12_final,$(BUILD)/$(1)/11_detail_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/12_final.tcl))
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/12_final
+	$$(call layout_stage,$(1),12_final)
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+# GDS of the final layout, with the cells' and macros' own layouts (LEVEL_GDS_CELLS)
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/gds,$(BUILD)/$(1)/final.def $$($(1)_SYNTH_LEFS) $$($(1)_GDS_CELLS) flow/common/stream_gds.py))
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
+	scripts/run_step.sh $(BUILD)/$(1) 13_gds $(PYTHON) flow/common/stream_gds.py --def $(BUILD)/$(1)/final.def \
+	--tech $(KLAYOUT_TECH)/sg13g2.lyt --map $(KLAYOUT_TECH)/sg13g2.map --top $(1) --out $$@ \
+	$$(addprefix --lef ,$$($(1)_SYNTH_LEFS)) $$(addprefix --cells ,$$($(1)_GDS_CELLS))
 
 # Abstract views from the routed level, or from an earlier stage named on the command line
 # (make LEVEL_VIEWS_STAGE=9_cts LEVEL-views), each corner in a session of its own
@@ -88,7 +102,7 @@ $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/stamps/picture
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-repair $(1)-place \
-	$(1)-cts $(1)-global-route $(1)-route $(1)-views $(1)-picture $(1)-runtimes
+	$(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture $(1)-runtimes
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
@@ -100,15 +114,32 @@ $(1)-place: $(BUILD)/$(1)/8_detail_place.odb
 $(1)-cts: $(BUILD)/$(1)/9_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/10_global_route.odb
 $(1)-route: $(BUILD)/$(1)/11_detail_route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib
 $(1)-picture: $(BUILD)/$(1)/$(1)_placed.png
 $(1)-runtimes:
 	@cat $(BUILD)/$(1)/runtimes.txt
 endef
 
-# $(call level_checks,LEVEL): equivalence of the synthesized netlist
+# $(call level_checks,LEVEL): equivalence of the synthesized and the routed netlist,
+# and the flow check of the final layout
 define level_checks
-.PHONY: $(1)-equiv
+.PHONY: $(1)-equiv $(1)-equiv-final $(1)-check-flow
 $(1)-equiv: $(BUILD)/$(1)/1_synth.v
 	$$(call equivalence,$(1))
+$(1)-equiv-final: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/1_synth.v
+	$$(call equivalence,$(1),$(BUILD)/$(1)/final.v,equiv_final,scan_out,scan_en)
+
+# Reports of the layout and of each mode's timing, then the check
+$(1)_MODES := $$(patsubst constraints/$(1).%.sdc,%,$$(filter %.sdc,$$($(1)_SDC_FILES)))
+$(1)-check-flow: $(BUILD)/$(1)/final.odb
+	rm -rf $(BUILD)/$(1)/reports/flow
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_LAYOUT=$(BUILD)/$(1)/final.odb REPORT_DIR=$(BUILD)/$(1)/reports/flow \
+	scripts/run_step.sh $(BUILD)/$(1) check_flow_layout $(PNR_RUN) scripts/flow_reports.tcl
+	for mode in $$($(1)_MODES); do \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) REPORT_LAYOUT=$(BUILD)/$(1)/final.odb REPORT_DIR=$(BUILD)/$(1)/reports/flow \
+	REPORT_SDC=constraints/$(1).$$$$mode.sdc REPORT_MODE=$$$$mode \
+	scripts/run_step.sh $(BUILD)/$(1) check_flow_$$$$mode $(PNR_RUN) scripts/flow_reports.tcl; done
+	$(PYTHON) scripts/check_flow.py $(BUILD)/$(1) --modes $$($(1)_MODES)
 endef

@@ -34,6 +34,10 @@ set srams {}
 set blocks {}
 set extra_lefs {}
 set flow_corners {slow}
+set sram_clock_advance {}
+set rc_scale {}
+set routed_margins {}
+set port_buffers 0
 source flow/$level/settings.tcl
 
 proc sram_lef {name} {
@@ -96,6 +100,36 @@ proc read_constraints {{file ""}} {
     if {$file eq ""} { set file $::env(FLOW_SDC) }
     read_sdc $file
     hook after_sdc
+}
+
+# Extract the routed wires for every corner, or for the one corner of a session that
+# loads only that corner. Where rc_scale gives a corner a factor, its capacitance is
+# scaled by it, as for the sign-off's minimum and maximum RC.
+proc extract_corners {{name extracted} {only ""}} {
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    if {$::rc_scale eq ""} return
+    file mkdir $::build_dir/parasitics
+    set spef $::build_dir/parasitics/$name.spef
+    write_spef $spef
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    dict for {corner factor} $::rc_scale {
+        if {$only ne "" && $corner ne $only} continue
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
+            error "extract: no *C_UNIT 1 PF in $spef"
+        }
+        set file $::build_dir/parasitics/${name}_$corner.spef
+        set channel [open $file w]
+        puts -nonewline $channel $scaled
+        close $channel
+        if {$only ne ""} {
+            read_spef $file
+        } else {
+            read_spef -corner $corner $file
+        }
+        puts "extract: $corner corner with capacitance times $factor"
+    }
 }
 
 proc open_stage {name {corners {}}} {

@@ -39,8 +39,8 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-if {[string match *detail_route $stage]} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+if {[string match *detail_route $stage] || $stage eq "final"} {
+    extract_corners views_$corner $corner
 } else {
     estimate_parasitics -placement
 }

@@ -1,6 +1,7 @@
 # Partition build
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
 pur_group_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 
 pur_group_RTL := $(shell $(PYTHON) scripts/rtl_files.py pur_group rtl)
@@ -8,9 +9,17 @@ pur_group_FLOW_SDC := constraints/pur_group.flow.sdc
 pur_group_SDC_FILES := constraints/pur_group.flow.sdc constraints/pur_group.func.sdc constraints/pur_group.shift.sdc
 pur_group_SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/$(pur_group_SRAM)_slow_1p08V_125C.lib
-pur_group_SYNTH_LEFS := $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+
+# The technology and cell LEF are the flow platform's, which the sign-off reads too.
+# The kit's own technology LEF names its generated vias differently (viaTop1Array),
+# so a DEF made with it can't be read there.
+pur_group_SYNTH_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(KIT_LIBS)/sg13g2_sram/lef/$(pur_group_SRAM).lef
 pur_group_LEFS := $(filter-out %tech.lef,$(pur_group_SYNTH_LEFS))
+pur_group_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_sram/gds/$(pur_group_SRAM).gds
+
+# Abstract views from the final layout
+pur_group_VIEWS_STAGE ?= final
 
 $(eval $(call level_flow,pur_group))
 $(eval $(call level_checks,pur_group))

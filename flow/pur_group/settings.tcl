@@ -1,6 +1,8 @@
 # Partition settings
 
-# Views
+# Views, with the flow platform's technology and cell LEF as in the sign-off
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set flow_corners {slow}
 
@@ -35,18 +37,25 @@ set strap_offset 12.6
 set sram_strap_width 2.0
 set sram_strap_pitch 15.12
 
-# Placement
+# Placement, with a buffer on every port that switches
 set place_density 0.70
 set place_seed 1
 set utilization_limit 0.78
+set port_buffers 1
 
 # Scan
 set scan_chains 4
 set scan_chain_max 1000
 
 # Clock tree and repair
-set hold_margin 0.05
 set setup_margin 0.0
+
+# Pad hold by 0.1 ns before routing, since routing took about 0.06 ns of it at the SRAM inputs
+set hold_margin 0.1
+
+# Clock the SRAMs about 0.5 ns ahead of the registers, which adds that to the read path's margin
+set sram_clock_advance 0.5
+set sram_clock_buffer sg13g2_buf_4
 
 # Corners from the clock tree on
 set late_corners {slow fast}
@@ -58,3 +67,7 @@ set tree_max_skew 0.15
 set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Routed timing with the capacitance of maximum and minimum RC, and its repair
+set rc_scale {slow 1.12 fast 0.88}
+set routed_margins {setup 0.03 hold 0.05}

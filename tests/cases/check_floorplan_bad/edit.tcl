@@ -37,15 +37,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Break scan chain 1 after its first flop
-set first [[[$block findBTerm scan_in\[1\]] getNet] getITerms]
-foreach iterm $first {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set flop [$iterm getInst]
-        [$flop findITerm Q] disconnect
-        puts "edit: Q of [$flop getName] cut from chain 1"
-        break
+# Break scan chain 1 after its first flop, past the port's input buffer
+set net [[$block findBTerm scan_in\[1\]] getNet]
+set flop ""
+while {$flop eq "" && $net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set flop [$iterm getInst]
+        } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+            set next [[[$iterm getInst] findITerm X] getNet]
+        }
     }
+    set net $next
 }
+[$flop findITerm Q] disconnect
+puts "edit: Q of [$flop getName] cut from chain 1"
 
 write_def $::env(BAD_DEF)

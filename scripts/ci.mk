@@ -1,0 +1,35 @@
+# Continuous integration steps
+
+CI_DIR := $(BUILD)/ci
+CI_CORES ?= 8
+
+.PHONY: ci ci-function ci-flow ci-checks ci-equiv ci-early
+
+ci: ci-function ci-flow ci-checks ci-equiv ci-early
+	@echo "ci: every step passed"
+
+# Sign-off's lock, design, bench and mutant checks at both levels
+ci-function:
+	signoff run signoff/pur_group.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group-function
+	signoff run signoff/pur_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_top-function
+
+# The flow at full size, as far as each level goes
+ci-flow:
+	$(MAKE) pur_group-gds
+	$(MAKE) pur_top-route
+
+# The project's own checks of the layouts and the flow
+ci-checks: ci-flow
+	$(MAKE) pur_group-check-flow
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+	$(MAKE) test-check-flow
+
+# The partition's last netlist against the RTL
+ci-equiv: ci-flow
+	$(MAKE) pur_group-equiv-final
+
+# Sign-off's early checks on each level's placed layout
+ci-early: ci-flow
+	signoff run signoff/pur_group.toml --early $(BUILD)/pur_group/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_group-early
+	signoff run signoff/pur_top.toml --early $(BUILD)/pur_top/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_top-early
