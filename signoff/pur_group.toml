@@ -1,0 +1,43 @@
+# pur_group sign-off configuration
+include = "signoff/pur_group.limits.toml"
+design = "designs/pur_group.json"
+
+[files]
+synth = "build/pur_group/1_synth.v"
+def = "build/pur_group/final.def"
+gds = "build/pur_group/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Partition budgets: the top keeps 0.66 of the period for its wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 26.4]
+output_ns = [0.0, 26.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pur_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pur_group.shift.sdc"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained by location after global placement"
