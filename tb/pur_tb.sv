@@ -46,6 +46,28 @@ module pur_tb;
   wire s_axi_rvalid;
   logic s_axi_rready;
 
+  // Drivers written by the bench class, copied to the pins at each falling clk edge
+  logic [15:0] drv_s_axi_awaddr = 0;
+  logic drv_s_axi_awvalid = 0;
+  logic [31:0] drv_s_axi_wdata = 0;
+  logic [3:0] drv_s_axi_wstrb = 0;
+  logic drv_s_axi_wvalid = 0;
+  logic drv_s_axi_bready = 0;
+  logic [15:0] drv_s_axi_araddr = 0;
+  logic drv_s_axi_arvalid = 0;
+  logic drv_s_axi_rready = 0;
+  always @(negedge clk) begin
+    s_axi_awaddr = drv_s_axi_awaddr;
+    s_axi_awvalid = drv_s_axi_awvalid;
+    s_axi_wdata = drv_s_axi_wdata;
+    s_axi_wstrb = drv_s_axi_wstrb;
+    s_axi_wvalid = drv_s_axi_wvalid;
+    s_axi_bready = drv_s_axi_bready;
+    s_axi_araddr = drv_s_axi_araddr;
+    s_axi_arvalid = drv_s_axi_arvalid;
+    s_axi_rready = drv_s_axi_rready;
+  end
+
   // Test controls
   logic scan_en;
   logic test_mode;
@@ -488,18 +510,18 @@ module pur_tb;
       taken = 0;
       waited = 0;
       @(posedge aclk);
-      s_axi_awaddr <= addr;
-      s_axi_awvalid <= 1'b1;
+      drv_s_axi_awaddr <= addr;
+      drv_s_axi_awvalid <= 1'b1;
       if (data_delay == 0) begin
-        s_axi_wdata <= data;
-        s_axi_wstrb <= strb;
-        s_axi_wvalid <= 1'b1;
+        drv_s_axi_wdata <= data;
+        drv_s_axi_wstrb <= strb;
+        drv_s_axi_wvalid <= 1'b1;
       end
       while (!taken) begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          s_axi_awvalid <= 1'b0;
-          s_axi_wvalid <= 1'b0;
+          drv_s_axi_awvalid <= 1'b0;
+          drv_s_axi_wvalid <= 1'b0;
           return;
         end
         if (s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1) begin
@@ -507,32 +529,32 @@ module pur_tb;
         end else begin
           waited++;
           if (waited == data_delay) begin
-            s_axi_wdata <= data;
-            s_axi_wstrb <= strb;
-            s_axi_wvalid <= 1'b1;
+            drv_s_axi_wdata <= data;
+            drv_s_axi_wstrb <= strb;
+            drv_s_axi_wvalid <= 1'b1;
           end
           if (waited > AXI_TIMEOUT) begin
             fail($sformatf("write to %h never accepted", addr));
-            s_axi_awvalid <= 1'b0;
-            s_axi_wvalid <= 1'b0;
+            drv_s_axi_awvalid <= 1'b0;
+            drv_s_axi_wvalid <= 1'b0;
             return;
           end
         end
       end
       write_accepted_at = aclk_count;
       write_accepted_time = $realtime;
-      s_axi_awvalid <= 1'b0;
-      s_axi_wvalid <= 1'b0;
+      drv_s_axi_awvalid <= 1'b0;
+      drv_s_axi_wvalid <= 1'b0;
 
       // Response, with ready held off for a number of cycles once valid is seen
       waited = 0;
       held = 0;
       if (bready_delay == 0)
-        s_axi_bready <= 1'b1;
+        drv_s_axi_bready <= 1'b1;
       forever begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          s_axi_bready <= 1'b0;
+          drv_s_axi_bready <= 1'b0;
           return;
         end
         if (s_axi_bready === 1'b1 && s_axi_bvalid === 1'b1)
@@ -540,19 +562,19 @@ module pur_tb;
         if (s_axi_bvalid === 1'b1) begin
           held++;
           if (held >= bready_delay)
-            s_axi_bready <= 1'b1;
+            drv_s_axi_bready <= 1'b1;
         end
         waited++;
         if (waited > AXI_TIMEOUT) begin
           fail($sformatf("write to %h never answered", addr));
-          s_axi_bready <= 1'b0;
+          drv_s_axi_bready <= 1'b0;
           return;
         end
       end
       resp = s_axi_bresp;
       write_answered_at = aclk_count;
       write_latency = $rtoi(($realtime - write_accepted_time) / (2.0 * period_ns) + 0.5);
-      s_axi_bready <= 1'b0;
+      drv_s_axi_bready <= 1'b0;
       done = 1;
     endtask
 
@@ -564,12 +586,12 @@ module pur_tb;
       data = 0;
       waited = 0;
       @(posedge aclk);
-      s_axi_araddr <= addr;
-      s_axi_arvalid <= 1'b1;
+      drv_s_axi_araddr <= addr;
+      drv_s_axi_arvalid <= 1'b1;
       forever begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          s_axi_arvalid <= 1'b0;
+          drv_s_axi_arvalid <= 1'b0;
           return;
         end
         if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
@@ -577,23 +599,23 @@ module pur_tb;
         waited++;
         if (waited > AXI_TIMEOUT) begin
           fail($sformatf("read of %h never accepted", addr));
-          s_axi_arvalid <= 1'b0;
+          drv_s_axi_arvalid <= 1'b0;
           return;
         end
       end
       read_accepted_at = aclk_count;
       read_accepted_time = $realtime;
-      s_axi_arvalid <= 1'b0;
+      drv_s_axi_arvalid <= 1'b0;
 
       // Response, with ready held off for a number of cycles once valid is seen
       waited = 0;
       held = 0;
       if (rready_delay == 0)
-        s_axi_rready <= 1'b1;
+        drv_s_axi_rready <= 1'b1;
       forever begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          s_axi_rready <= 1'b0;
+          drv_s_axi_rready <= 1'b0;
           return;
         end
         if (s_axi_rready === 1'b1 && s_axi_rvalid === 1'b1)
@@ -601,12 +623,12 @@ module pur_tb;
         if (s_axi_rvalid === 1'b1) begin
           held++;
           if (held >= rready_delay)
-            s_axi_rready <= 1'b1;
+            drv_s_axi_rready <= 1'b1;
         end
         waited++;
         if (waited > AXI_TIMEOUT) begin
           fail($sformatf("read of %h never answered", addr));
-          s_axi_rready <= 1'b0;
+          drv_s_axi_rready <= 1'b0;
           return;
         end
       end
@@ -614,7 +636,7 @@ module pur_tb;
       resp = s_axi_rresp;
       read_answered_at = aclk_count;
       read_latency = $rtoi(($realtime - read_accepted_time) / (2.0 * period_ns) + 0.5);
-      s_axi_rready <= 1'b0;
+      drv_s_axi_rready <= 1'b0;
       done = 1;
     endtask
 
