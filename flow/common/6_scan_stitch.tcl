@@ -34,23 +34,40 @@ proc port_net {name} {
     return $net
 }
 
-# Free an output port from the tie cell that holds it low
+# Remove a net that nothing reads, with the ties and buffers that only drove it
+proc sweep_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(tie|buf|inv)} $master]} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            sweep_net $input
+        }
+    }
+}
+
+# Free an output port from the constant that synthesis left on it
 proc cut_port {name} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
     if {$net eq "NULL"} return
     $bterm disconnect
-    if {[llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
+    sweep_net $net
 }
 
 # Order the flops by height, one strip of equal count for each chain
