@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run that decided something. Figures are the flow's own
+reports unless the row names a sign-off run. Setup and hold are the worst
+slack at the slow corner (hold at the fast corner where given), in ns.
+Overflow is the global router's count of edges over their adjusted
+capacity. The record named in the last column has the paths and the
+diagnosis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synthesis of the first RTL
+     - pur_group
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 187,829
+     - *Trial synthesis*
+   * - synthesis of the first RTL
+     - pur_top
+     - synthesis
+     - -1.23
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 767,070
+     - *Trial synthesis*
+   * - first layout
+     - pur_group
+     - detailed routing
+     - +0.061
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - n/a
+     - *First layout*
+   * - first layout, eight clk chains
+     - pur_top
+     - scan stitching (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *First layout*
+   * - first layout, chain limit raised in a scratch copy
+     - pur_top
+     - detailed routing
+     - -0.094
+     - -0.114
+     - -0.017
+     - 1,304
+     - 0
+     - n/a
+     - *First layout*
+   * - final stage with the SRAM clock branch
+     - pur_group
+     - GDS
+     - +0.034
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - n/a
+     - *Partition to GDS*
+   * - whole sign-off, second run
+     - pur_group
+     - SIGNOFF PASS
+     - +0.325
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 259,272
+     - *Partition sign-off*

@@ -1,0 +1,15 @@
+name,figure,value
+pur_group,bench_cycles,27860
+pur_group,bench_events_per_kcycle,249.9
+pur_group,cell_area_um2,259272
+pur_group,core_area_um2,976445
+pur_group,die_area_um2,996102
+pur_group,excepted_endpoints,0
+pur_group,exceptions,4
+pur_group,hold_slack_ns,0.088041
+pur_group,period_ns,6.666
+pur_group,power_mw,30.0407
+pur_group,setup_slack_ns,0.324862
+pur_group,synth_cells,10399
+pur_group,timed_endpoints,11863
+pur_group,wire_length_um,721678
