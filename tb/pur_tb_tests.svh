@@ -180,6 +180,15 @@
       pulse(t + 1, 6, 500);
       pulse(t, 15, 700);
       t += 60;
+
+      // Pairs in one sample with the upper trapezoid at 8192 or more, every keeper 0 to 14
+      for (int first = 0; first < 3; first++) begin
+        for (int lane = first; lane + 1 < CHANNELS; lane += 3) begin
+          pulse(t, lane, 250);
+          pulse(t, lane + 1, 600);
+        end
+        t += 60;
+      end
       return t;
     endfunction
 
@@ -237,6 +246,9 @@
       pulse(t + 80, 14, 600);
       pulse(t + 100, 7, 700);
       pulse(t + 102, 7, 300);
+      // Lane 0 triggers again while its dead timer runs
+      pulse(t + 150, 0, 500);
+      pulse(t + 170, 0, 500);
       // Left open for the next fill to end
       pulse(at + seg.samples - 10, 3, 800);
       segs.push_back(seg);
@@ -508,6 +520,9 @@
       int unsigned got;
       int unsigned bin_after;
       int unsigned partner_after;
+      int other;
+      int unsigned other_after;
+      int unsigned other_partner_after;
       int unsigned ctrl;
       real trigger_time;
       real offer_time;
@@ -515,15 +530,22 @@
       bit done;
       logic [31:0] data;
       partner = bin ^ 1;
+      other = bin ^ 3;
       bin_before = base_value;
       partner_before = base_value + 5000;
+
+      if (kind == 5) begin
+        // Other word of the bank, odd bin
+        reg_write(32'h8000 + 4 * word_t'(other), base_value + 7000);
+        reg_write(32'h8000 + 4 * word_t'(other ^ 1), base_value + 8000);
+      end
 
       // Pulse, then put the bins to known values while it is in the filter
       at = stim.index + 2;
       pulse(at, lane, 600);
       wait_index(at);
       trigger_time = index_time[at % TIME_RING];
-      ctrl = (kind == 1 || kind == 4) ? 32'h104 : 32'h004;
+      ctrl = (kind == 1 || kind >= 4) ? 32'h104 : 32'h004;
       if (model.spectrum_word != ctrl)
         reg_write(32'h008, ctrl);
       reg_write(32'h8000 + 4 * word_t'(bin), bin_before);
@@ -542,6 +564,7 @@
             0, 1: axi_read(16'h8000 + 16'(4 * bin), data, resp, done);
             2: axi_write(16'h8000 + 16'(4 * bin), base_value + 20000, 4'hF, 0, resp, done);
             3: axi_write(16'h8000 + 16'(4 * partner), base_value + 30000, 4'hF, 0, resp, done);
+            5: axi_read(16'h8000 + 16'(4 * other), data, resp, done);
             default: axi_read(16'h8000 + 16'(4 * partner), data, resp, done);
           endcase
         end
@@ -557,6 +580,10 @@
         reg_write(32'h008, 32'h004);
       reg_read(32'h8000 + 4 * word_t'(bin), bin_after);
       reg_read(32'h8000 + 4 * word_t'(partner), partner_after);
+      if (kind == 5) begin
+        reg_read(32'h8000 + 4 * word_t'(other), other_after);
+        reg_read(32'h8000 + 4 * word_t'(other ^ 1), other_partner_after);
+      end
       case (kind)
         0: begin
           if (got != bin_before && got != bin_before + 1)
@@ -579,6 +606,13 @@
         3: begin
           if (partner_after != base_value + 30000 || bin_after != bin_before + 1)
             fail($sformatf("partner write at %0d: bin %0d partner %0d", offset, bin_after, partner_after));
+        end
+        5: begin
+          if (got != base_value + 7000 || other_after != 0 || other_partner_after != base_value + 8000
+              || bin_after != bin_before + 1 || partner_after != partner_before)
+            fail($sformatf("read-clear of bin %0d at %0d: read %0d, bins %0d %0d after, incremented %0d %0d", other, offset, got, other_after, other_partner_after, bin_after, partner_after));
+          model.bin_value[other] = other_after;
+          model.bin_value[other ^ 1] = other_partner_after;
         end
         default: begin
           if (got != partner_before || partner_after != 0 || bin_after != bin_before + 1)
@@ -654,7 +688,7 @@
 
       // Every kind of access at every cycle around it
       trials = 0;
-      for (int kind = 0; kind < 5; kind++) begin
+      for (int kind = 0; kind < 6; kind++) begin
         covered.delete();
         for (int want = hi - 12; want <= hi + 4; want++) begin
           spectrum_delay = want - 1;
@@ -695,7 +729,50 @@
       reg_check(32'h8000 + 4 * word_t'(bin), "read-clear");
       reg_check(32'h8000 + 4 * word_t'(bin), "bin after read-clear");
       reg_write(32'h008, 32'h004);
+      read_clear_banks(lane);
       finish_checks(drain_limit());
+    endtask
+
+    // Read-clear in each bank while an increment of that bank is in flight
+    task automatic read_clear_banks(int lane);
+      int shifts[4];
+      int target;
+      int unsigned base_value;
+      shifts = '{5, 4, 3, 2};
+      for (int bank = 0; bank < 4; bank++) begin
+        if (stim.level[lane] > 12000)
+          lower_level(lane);
+        target = (bank == 3) ? BINS - 1 : (9600 >> shifts[bank]);
+        base_value = 32'h100 * word_t'(bank + 1);
+        $display("PROGRESS %0t: read-clear in bank %0d, bin %0d", $time, bank, target);
+        reg_write(32'h008, word_t'(shifts[bank]));
+        reg_write(32'h8000 + 4 * word_t'(target), base_value);
+        reg_write(32'h8000 + 4 * word_t'(target ^ 1), base_value + 1);
+        reg_write(32'h8000 + 4 * word_t'(target ^ 2), base_value + 2);
+        for (int other = 1; other < 4; other++)
+          reg_write(32'h8000 + 4 * word_t'(target ^ (512 * other)), base_value + 10 + word_t'(other));
+
+        // Pulse for the target bin, read-clears and a write of its bank meanwhile
+        pulse(stim.index + 2, lane, 600);
+        reg_write(32'h008, 32'h100 | word_t'(shifts[bank]));
+        reg_check(32'h8000 + 4 * word_t'(target ^ 2), "read-clear beside an increment");
+        reg_check(32'h8000 + 4 * word_t'(target ^ 2), "bin after read-clear beside an increment");
+        reg_write(32'h8000 + 4 * word_t'(target ^ 4), base_value + 4);
+        wait_index(stim.index + 2 * model.window());
+        clk_cycles(100);
+
+        // The incremented bin, cleared by its read
+        reg_check(32'h8000 + 4 * word_t'(target), "read-clear of an incremented bin");
+        reg_check(32'h8000 + 4 * word_t'(target), "incremented bin after read-clear");
+        reg_write(32'h008, word_t'(shifts[bank]));
+        reg_check(32'h8000 + 4 * word_t'(target), "cleared bin");
+        reg_check(32'h8000 + 4 * word_t'(target ^ 1), "partner of a cleared bin");
+        reg_check(32'h8000 + 4 * word_t'(target ^ 2), "bin cleared beside an increment");
+        reg_check(32'h8000 + 4 * word_t'(target ^ 4), "bin written with read-clear set");
+        for (int other = 1; other < 4; other++)
+          reg_check(32'h8000 + 4 * word_t'(target ^ (512 * other)), "same word in another bank");
+      end
+      reg_write(32'h008, 32'h004);
     endtask
 
     // Register map, bounds and responses
@@ -756,6 +833,17 @@
       filter_case(0, 64, 0, 67, 0, 0, "k = 64, g = 0");
       filter_case(1, 64, 3, 67, 0, 0, "g = 3");
       filter_case(2, 30, 63, 92, 5, 1, "g = 63");
+
+      // Odd k + g at the window and offset bounds, read back in every group
+      filter_case(1, 12, 7, 18, 0, 0, "2k + g = 31, k + g odd");
+      filter_case(1, 13, 6, 18, 0, 1, "2k + g = 32, k + g odd");
+      filter_case(1, 12, 9, 20, 3, 1, "2k + g = 33, k + g odd");
+      filter_case(1, 15, 8, 23, 0, 0, "offset = k + g, k + g odd");
+      filter_case(1, 15, 8, 22, 1, 1, "offset = k + g - 1, k + g odd");
+      filter_case(1, 15, 8, 17, 0, 0, "offset = k + 2, k + g odd");
+      filter_case(1, 15, 8, 18, 2, 1, "offset = k + 3, k + g odd");
+      for (int group = 0; group < GROUPS; group++)
+        reg_check(group_addr(group, 0), $sformatf("FILTER in group %0d after odd k + g", group));
       reg_write(group_addr(3, 0), 32'hFFFF_FFFF);
       reg_check(group_addr(0, 0), "FILTER after all ones");
       reg_write(group_addr(0, 0), 32'hF813_C410);
@@ -1121,6 +1209,54 @@
       clk_cycles(20);
     endtask
 
+    task automatic spectrum_across_reset(int delay);
+      logic [1:0] resp;
+      logic [1:0] after_resp;
+      bit done;
+      bit after_done;
+      bit read_over;
+      logic [31:0] data;
+      logic [31:0] after_data;
+      reg_write(32'h008, 32'h004);
+      reg_write(32'h8000 + 4 * 40, 32'h4000 + word_t'(delay));
+      reg_write(32'h8000 + 4 * 41, 32'h5000 + word_t'(delay));
+      reg_write(32'h8000 + 4 * 1500, 32'h6000 + word_t'(delay));
+      read_over = 0;
+      fork
+        begin
+          // A negative delay offers the read inside the reset
+          if (delay < 0)
+            clk_cycles(-delay);
+          axi_read(16'h8000 + 16'(4 * 40), data, resp, done);
+          read_over = 1;
+        end
+        begin
+          @(posedge aclk);
+          if (delay > 0)
+            clk_cycles(delay);
+          core_reset(16);
+
+          // Next spectrum read offered as soon as the first is over
+          wait (read_over);
+          axi_read(16'h8000 + 16'(4 * 1500), after_data, after_resp, after_done);
+          if (!after_done || after_resp !== 2'b00 || after_data != 32'h6000 + word_t'(delay))
+            fail($sformatf("spectrum read after a core reset at %0d: %h response %b", delay, after_data, after_resp));
+        end
+      join
+      fresh_model();
+      tally($sformatf("read response %b", resp));
+      if (!done)
+        fail($sformatf("spectrum read across a core reset at %0d not answered", delay));
+      else if (resp === 2'b00 && data != 32'h4000 + word_t'(delay))
+        fail($sformatf("spectrum read across a core reset at %0d: %h", delay, data));
+      reg_check(32'h8000 + 4 * 40, "bin read across a core reset");
+      reg_check(32'h8000 + 4 * 41, "partner of a bin read across a core reset");
+      reg_write(32'h8000 + 4 * 41, 32'h7000 + word_t'(delay));
+      reg_check(32'h8000 + 4 * 41, "bin written after a core reset");
+      reg_check(32'h8000 + 4 * 40, "bin beside one written after a core reset");
+      reg_check(32'h8000 + 4 * 1500, "bin in another bank after a core reset");
+    endtask
+
     task automatic test_resets();
 
       // Bins of the traffic pulses
@@ -1154,6 +1290,12 @@
       for (int delay = -12; delay < 16; delay++)
         read_across_reset(delay);
       report_outcomes("core reset");
+
+      // Core reset while a spectrum access is in flight, then spectrum accesses
+      $display("PROGRESS %0t: core reset across a spectrum access", $time);
+      for (int delay = -4; delay < 12; delay++)
+        spectrum_across_reset(delay);
+      report_outcomes("core reset across a spectrum access");
 
       // An access in the first cycle after each reset
       $display("PROGRESS %0t: first access after each reset", $time);
