@@ -40,3 +40,66 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained by location after global placement"
+
+
+# Scan pins in functional operation, where the SDC gives them half the core
+# period so that every path from and to them is timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# ADC bank during scan shift, which keeps its functional budget so that these
+# paths stay timed at the shift clock
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Event port during scan shift, with its functional budget as above
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# AXI4-Lite slave during scan shift, with its functional budget as above
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Core clock, which has no budget but the same driver as every input
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+# AXI clock, driven like clk
+[[timing.port]]
+name = "aclk"
+driver = "sg13g2_buf_4"
+
+# Core reset, bounded by set_max_delay alone, so it names only a driver
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+# AXI reset, bounded like rst_n
+[[timing.port]]
+name = "aresetn"
+driver = "sg13g2_buf_4"
+
+# Test mode, held by case analysis in both modes, so it names only a driver
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"

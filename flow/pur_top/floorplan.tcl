@@ -149,9 +149,12 @@ foreach partition $partitions group {0 1 2 3} {
     $partition setPlacementStatus FIRM
 }
 
-# Stack the SRAMs flush with the east edge, the lower groups' at the south end.
-# Each pair faces its pin edges across a shared channel, so the lower macro of
-# a pair is mirrored, and the spectrum pair sits at the die's edge.
+# Stack the SRAMs flush with the east edge in face-to-face pairs, the lower
+# macro of each pair mirrored, so that both pin edges face one channel. The
+# spectrum banks share one stack, because an increment reads any bank and
+# writes any other in one cycle. That stack stands north, beside the AXI4-Lite
+# pins that read the spectrum, and the event buffers south, beside the event
+# port that their merge feeds.
 proc place_pair {lower upper y} {
     set height [microns [[$lower getMaster] getHeight]]
     set width [microns [[$lower getMaster] getWidth]]
@@ -169,14 +172,18 @@ proc pair_height {inst} {
     expr {[snap_up [expr {$height + $::pair_channel}] $::track_y] + $height}
 }
 
-set top [place_pair {*}[lrange $spectrum_srams 0 1] $core_bottom]
-set south_stack_top [place_pair {*}[lrange $event_srams 0 1] [snap_up [expr {$top + $pair_gap}] $track_y]]
+# Put event buffers 0 and 1 at the south edge and 2 and 3 above them
+set top [place_pair {*}[lrange $event_srams 0 1] $core_bottom]
+set south_stack_top [place_pair {*}[lrange $event_srams 2 3] [snap_up [expr {$top + $pair_gap}] $track_y]]
 
-set spectrum_y [snap_down [expr {$core_top - [pair_height [lindex $spectrum_srams 2]]}] $track_y]
-set event_y [snap_down [expr {$spectrum_y - $pair_gap - [pair_height [lindex $event_srams 2]]}] $track_y]
-place_pair {*}[lrange $event_srams 2 3] $event_y
-place_pair {*}[lrange $spectrum_srams 2 3] $spectrum_y
-set north_stack_bottom $event_y
+# Put spectrum banks 2 and 3 at the north edge and 0 and 1 below them
+set upper_y [snap_down [expr {$core_top - [pair_height [lindex $spectrum_srams 2]]}] $track_y]
+set lower_y [snap_down [expr {$upper_y - $pair_gap - [pair_height [lindex $spectrum_srams 0]]}] $track_y]
+place_pair {*}[lrange $spectrum_srams 0 1] $lower_y
+place_pair {*}[lrange $spectrum_srams 2 3] $upper_y
+set north_stack_bottom $lower_y
+puts [format "floorplan: event buffers from %.2f to %.2f um, spectrum banks from %.2f to %.2f um" \
+    $core_bottom $south_stack_top $north_stack_bottom [expr {$upper_y + [pair_height [lindex $spectrum_srams 2]]}]]
 
 set corridor_spectrum [expr {$die_width - [microns [[[lindex $spectrum_srams 0] getMaster] getWidth]] - $column_east}]
 set corridor_event [expr {$die_width - [microns [[[lindex $event_srams 0] getMaster] getWidth]] - $column_east}]

@@ -1,6 +1,8 @@
 # Top settings
 
-# Views
+# Views, with the flow platform's technology and cell LEF as in the sign-off
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set flow_corners {slow}
 
@@ -60,18 +62,27 @@ set scan_chains_aclk $package_value(TOP_ACLK_CHAINS)
 set scan_chain_max 1000
 
 # Clock tree and repair
-set hold_margin 0.05
 set setup_margin 0.0
+
+# Pad hold by 0.1 ns before routing, and the SRAM inputs by 0.15 ns, since
+# routing took up to 0.08 ns of hold and its repair then padded about a
+# thousand ends, many of them at forks far from the SRAM pins
+set hold_margin 0.1
+set sram_hold_margin 0.15
 
 # Corners from the clock tree on
 set late_corners {slow fast}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_cluster_size 8
 set tree_max_skew 0.15
-set sram_clock_advance 0.5
+# Aim the SRAM clocks 0.7 ns ahead of the registers, so that about 0.5 ns is
+# left once routed, since the feed came out 0.15 to 0.25 ns later there
+set sram_clock_advance 0.7
 set sram_clock_buffer sg13g2_buf_4
 set aclk_delay_cell sg13g2_dlygate4sd3_1
 set aclk_delay_cells_max 12
+set sram_hold_cell sg13g2_dlygate4sd1_1
+set sram_hold_rounds 3
 
 # Global routing capacity cut by layer
 set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
@@ -88,3 +99,8 @@ foreach file {pur_group.lef pur_group_slow.lib pur_group_typ.lib pur_group_fast.
 if {$blocks eq ""} {
     lappend extra_lefs $build_dir/pur_group_outline.lef
 }
+
+# Routed timing with the capacitance of maximum and minimum RC, and its repair
+set rc_scale {slow 1.12 fast 0.88}
+set routed_margins {setup 0.03 hold 0.05}
+set limit_repair_rounds 3
