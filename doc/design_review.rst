@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by reading it against the requirements, each
-time by reviewers who had no part in it. Each finding was shown with a
+The plan was reviewed twice by reading it against the requirements. Each
+finding was shown with a
 failing case and fixed in the plan or the specification, and none eases a
 requirement. The bench runs named below are the ``+test=`` runs of the
 top-level testbench. A row whose test is not yet run or not yet passing
@@ -135,3 +135,64 @@ First review
        beside the pins make up the rest.
      - hold at the slow and fast corners at both levels; sign-off timing
        is open until the first sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At k = 16, g = 12, offset 24, pulse E2 came 10 samples after E1 in
+       one lane. E1 ended as pile-up and E2 was accepted, although its
+       flat top still held 10/16 of E1.
+     - high
+     - A dead timer of ``2k + g - 1`` samples restarts at every trigger,
+       and an event whose trigger falls while it runs ends with
+       ``lane_pileup``.
+     - ``pileup``: that case, and pulses just inside and just outside the
+       dead time
+   * - S2
+     - Three lanes triggered by one photon in one sample: lane 4 kept 90%
+       and lane 6 either lost its 10% or reported a second 90% event.
+     - high
+     - Runs of simultaneous triggers split into threes, whose middle lane
+       keeps, and only a keeper claims, so each trapezoid enters exactly
+       one kept sum.
+     - ``shared``: the simultaneous triple, the staggered chain and runs
+       across group boundaries
+   * - S3
+     - A neighbor summed into an accepted event had a second pulse before
+       the keeper's flat top, adding 0.75 E to the event.
+     - high
+     - A keeper's event is tainted and dropped when a lane that it claimed
+       was not live at the claimed trigger or triggers again up to its
+       ``lane_peak``.
+     - ``pileup``: a second pulse in the claimed lane, and an earlier
+       pulse still decaying at the claim
+   * - S4
+     - Legal but different settings in groups 0 and 1 made a sum across
+       the boundary add a neighbor still on its rise.
+     - high
+     - ``k``, ``g``, ``offset``, ``trap_shift``, ``kf`` and ``bl_shift``
+       are block settings, and a write through any group's window loads
+       all four partitions in the same cycle.
+     - ``order`` and ``registers``: settings written through one window
+       read back from every group
+   * - S5
+     - A core reset asserted just before an ``aclk`` edge cleared core
+       flip-flops at once, untimed, inside the setup window of AXI
+       flip-flops that kept running.
+     - medium
+     - Both synchronizers sample their reset as data, so assertion and
+       release are launched by a clock edge and timed, and no flip-flop is
+       cleared by the other domain's reset.
+     - ``resets``: a core reset in every ``aclk`` cycle of a transfer;
+       recovery and removal in the partition's sign-off; the top's
+       sign-off is open
