@@ -49,7 +49,7 @@ $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/5_global_place,$(BUILD)/$(1)/
 $(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/stamps/5_global_place
 	$$(call layout_stage,$(1),5_global_place)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/6_scan_stitch,$(BUILD)/$(1)/5_global_place.odb $$($(1)_COMMON) flow/common/6_scan_stitch.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/6_scan_stitch,$(BUILD)/$(1)/5_global_place.odb $$($(1)_COMMON) flow/common/6_scan_stitch.tcl flow/common/scan_nets.tcl))
 $(BUILD)/$(1)/6_scan_stitch.odb: $(BUILD)/$(1)/stamps/6_scan_stitch
 	$$(call layout_stage,$(1),6_scan_stitch)
 

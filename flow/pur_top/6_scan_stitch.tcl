@@ -6,10 +6,7 @@ read_lefs
 read_db $build_dir/5_global_place.odb
 set block [ord::get_db_block]
 
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source flow/common/scan_nets.tcl
 
 # Port that drives a pin through buffers, inverters and clock gates, or nothing
 proc source_port {iterm} {
@@ -37,47 +34,6 @@ proc source_port {iterm} {
         set net [$input getNet]
     }
     return ""
-}
-
-# Net on a pin, made if the pin has none
-proc pin_net {inst pin name} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Net of an input port, made if the port has none
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# Free an output port from the tie cell that holds it low
-proc cut_port {name} {
-    set bterm [$::block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} return
-    $bterm disconnect
-    if {[llength [$net getBTerms]] == 0} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    }
 }
 
 # Sort the top's flops by clock: the ADC strip, the rest of clk, and aclk

@@ -38,7 +38,7 @@ $(eval $(call level_flow,pur_top))
 # Stitch the top's chains by clock, build its clock trees with aclk delayed to
 # clk, and repair the routed timing, with the level's own scripts. These replace
 # the recipes of the shared stages, so make warns of the overrides.
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/pur_top/5_global_place.odb $(pur_top_COMMON) rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl))
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/pur_top/5_global_place.odb $(pur_top_COMMON) rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl flow/common/scan_nets.tcl))
 $(BUILD)/pur_top/6_scan_stitch.odb: $(BUILD)/pur_top/stamps/6_scan_stitch_top
 	$(call layout_stage,pur_top,../pur_top/6_scan_stitch,6_scan_stitch)
 
