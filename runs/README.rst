@@ -91,3 +91,23 @@ diagnosis.
      - 0
      - 259,272
      - *Partition sign-off*
+   * - one stack for each SRAM kind, routed repair
+     - pur_top
+     - detailed routing
+     - +0.326
+     - 0
+     - +0.079 (fast)
+     - 587
+     - 0
+     - 995,405
+     - *Top closure*
+   * - shared scan net procedures, dead scan_out buffers removed
+     - pur_top
+     - detailed routing
+     - +0.043
+     - 0
+     - +0.076 (fast)
+     - n/a
+     - 0
+     - n/a
+     - *Top closure*
