@@ -35,13 +35,13 @@ cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(or $(3),equiv)/in/stages
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: '$(1)'"; \
   echo "verilog_design2_top: '$(1)'"; \
-  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$($(1)_SYNTH_LIBS),'$(lib)'))]"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$($(1)_SYNTH_LIBS),'$(abspath $(lib))'))]"; \
   echo "mode: replace"; \
   if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/$(1)/$(or $(3),equiv)/findings.txt; then \
   echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
   echo "control_rule: off"; \
   echo "coarse_cells: true"; \
-  echo "clock: ['clk']"; \
+  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(or $($(1)_CLOCKS),clk),'$(clock)'))]"; \
   $(if $(5),echo "constants: {$(subst |, ,$(subst $(eval) ,$(comma) ,$(foreach input,$(5),$(input):|0)))}";) \
   echo "hints: ['in/stages']"; \
   echo "budget_wall_s: 1800"; \
