@@ -6,8 +6,11 @@ set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Technology and cell LEF of the flow platform, which the sign-off reads too.
+# The kit's own technology LEF names its generated vias differently, so a
+# DEF written with it can't be read there.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 
 # Corner names of the cell and SRAM views
 set corner_cells {
@@ -38,6 +41,7 @@ set sram_clock_advance {}
 set rc_scale {}
 set routed_margins {}
 set port_buffers 0
+set async_inputs {}
 source flow/$level/settings.tcl
 
 proc sram_lef {name} {

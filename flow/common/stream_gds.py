@@ -42,13 +42,16 @@ if top is None:
     fail(f"the DEF has no cell {args.top}")
 print(f"gds: {args.def_file} read")
 
-# Load the cells' own layouts into the placeholders, and note those that the kit leaves empty
+# Load the cells' own layouts into the placeholders, and note those that the kit leaves empty.
+# A hardened level's GDS holds the kit's cells again, so the first layout of a cell is kept.
 empty_in_kit = set()
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.cells:
     library = db.Layout()
     library.read(path)
     empty_in_kit |= {cell.name for cell in library.each_cell() if cell.is_empty()}
-    layout.read(path)
+    layout.read(path, merge)
     print(f"gds: {path} merged")
 
 # Drop library cells that the level does not place
@@ -84,5 +87,8 @@ if components is None or cells != components:
     fail(f"{cells} cell instances in the GDS, {components} components in the DEF")
 print(f"gds: {cells} cell instances, as in the DEF, none of them empty")
 
-layout.write(args.out)
+# Write without timestamps, so that the same layout gives the same file
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"gds: wrote {args.out}, {layout.cells()} cells, top {args.top}")

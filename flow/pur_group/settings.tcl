@@ -1,8 +1,6 @@
 # Partition settings
 
-# Views, with the flow platform's technology and cell LEF as in the sign-off
-set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+# Views
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set flow_corners {slow}
 

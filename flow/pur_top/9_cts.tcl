@@ -68,6 +68,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Protect the gates behind the partition edge
+source flow/pur_top/block_diodes.tcl
+add_block_diodes $antenna_cell $blocks
+global_connect
+
 # Mend load and slew with margins, since estimates leave out the 12% of extra
 # capacitance at maximum RC, which put long nets over their limit once routed
 repair_design -cap_margin 20 -slew_margin 10

@@ -27,11 +27,17 @@ pur_top_SYNTH_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FL
 	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef) \
 	$(pur_top_PARTITION_LEF)
 pur_top_LEFS := $(filter-out %tech.lef,$(pur_top_SYNTH_LEFS))
+pur_top_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(sram).gds) \
+	$(BUILD)/pur_group/final.gds
 
 # Redo every stage when the partition's views change, as for the constraints
 pur_top_FLOW_SDC := constraints/pur_top.flow.sdc
 pur_top_SDC_FILES := constraints/pur_top.flow.sdc constraints/pur_top.func.sdc constraints/pur_top.shift.sdc \
 	$(pur_top_PARTITION_VIEWS)
+
+# Views from the final layout
+pur_top_VIEWS_STAGE ?= final
 
 $(eval $(call level_flow,pur_top))
 
@@ -42,7 +48,7 @@ $(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/p
 $(BUILD)/pur_top/6_scan_stitch.odb: $(BUILD)/pur_top/stamps/6_scan_stitch_top
 	$(call layout_stage,pur_top,../pur_top/6_scan_stitch,6_scan_stitch)
 
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/common/sram_clock.tcl flow/pur_top/sram_hold.tcl flow/pur_top/9_cts.tcl))
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/common/sram_clock.tcl flow/pur_top/sram_hold.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl))
 $(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
 	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
 
@@ -69,3 +75,7 @@ pur_top-pictures: $(BUILD)/pur_top/pur_top_placed.png $(BUILD)/pur_top/pur_top_r
 $(BUILD)/pur_top/pur_group_outline.lef $(BUILD)/pur_top/pur_group_outline_slow.lib &: $(BUILD)/pur_group/3_pdn.odb flow/pur_top/outline.tcl
 	LEVEL=pur_group BUILD_DIR=$(BUILD)/pur_group FLOW_SDC=$(pur_group_FLOW_SDC) OUTLINE_DIR=$(BUILD)/pur_top \
 	FLOW_THREADS=$(FLOW_THREADS) scripts/run_step.sh $(BUILD)/pur_top 0_outline $(PNR_RUN) flow/pur_top/outline.tcl
+
+# Equivalence and the flow check, with both clocks
+pur_top_CLOCKS := clk aclk
+$(eval $(call level_checks,pur_top))

@@ -1,8 +1,6 @@
 # Top settings
 
-# Views, with the flow platform's technology and cell LEF as in the sign-off
-set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+# Views
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set flow_corners {slow}
 
@@ -22,6 +20,7 @@ set pair_gap 10.08
 set sram_halo 10.0
 
 # Pins
+set async_inputs {rst_n aresetn}
 set pin_layer_h Metal3
 set pin_layer_v Metal2
 set east_pins_share 0.8
