@@ -55,6 +55,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
 
+# Test controls, held by case analysis here and timed in the layout flow
+set_input_delay {*}$core_clock -max 3.3 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
+
 # Scan chains
 # The tester shifts only in shift mode, so the scan pins keep half the core
 # period here, enough to time every path. The last chain shifts on aclk.

@@ -141,6 +141,12 @@ def check_mode(mode):
 
     # Constraints that match nothing, or any other warning or error of the SDC
     messages = [line.strip() for line in block(path, lines, "sdc_messages") if line.strip()]
+
+    # A hardened block's test controls and reset are held by the mode, and
+    # the timer says that its model can't show what switches inside
+    held = re.compile(r"\[WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: "
+                      r"((?:\S+/(?:scan_en|test_mode|rst_n)(?:, | and \d+ more)?)+)\.$")
+    messages = [message for message in messages if not held.match(message)]
     if messages:
         find("sdc", mode, f"{mode}: {len(messages)} messages reading the SDC, first: {' | '.join(messages[:3])}")
 
@@ -156,6 +162,12 @@ def check_mode(mode):
             gaps[-1][2].append(line.strip())
         else:
             raise Unreadable(f"{path}: can't read check_setup line '{line}'")
+    exempt = {line.split()[0] for line in block(path, lines, "exempt") if line.strip()}
+    for gap in gaps:
+        if gap[2]:
+            gap[2] = [pin for pin in gap[2] if pin not in exempt]
+            gap[0] = len(gap[2])
+    gaps = [gap for gap in gaps if gap[0]]
     for count, kind, pins in gaps:
         check = "unconstrained" if "unconstrained" in kind else "constrained"
         first = f", first: {' '.join(pins[:5])}" if pins else ""

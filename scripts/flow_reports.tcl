@@ -23,6 +23,7 @@ if {[info exists ::env(REPORT_SDC)]} {
     set mode $::env(REPORT_MODE)
     read_views $late_corners
     load_layout
+    set block [ord::get_db_block]
     set_wire_values
     set ::clock_tree_built 1
     set build_dir $out_dir
@@ -47,6 +48,33 @@ if {[info exists ::env(REPORT_SDC)]} {
     with_output_to_variable text { check_setup -verbose }
     puts -nonewline $report $text
     puts $report "end check_setup"
+
+    # Name what check_setup lists but no path can reach: asynchronous inputs
+    # bounded by set_max_delay, inputs that nothing reads, and register pins
+    # tied to a constant
+    puts $report "begin exempt"
+    foreach name $async_inputs {
+        puts $report "$name asynchronous"
+    }
+    foreach line [split $text \n] {
+        if {![regexp {^  (\S+)$} $line -> name]} continue
+        set port [$block findBTerm $name]
+        if {$port ne "NULL"} {
+            set net [$port getNet]
+            if {$net eq "NULL" || ![llength [$net getITerms]]} {
+                puts $report "$name unread"
+            }
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                puts $report "$name tied"
+            }
+        }
+    }
+    puts $report "end exempt"
 
     foreach corner $late_corners {
         puts $report [format "slack %s setup %.4f" $corner [worst_slack -max -scene $corner]]
