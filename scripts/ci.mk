@@ -8,10 +8,10 @@ CI_CORES ?= 8
 ci: ci-function ci-flow ci-checks ci-equiv ci-early
 	@echo "ci: every step passed"
 
-# Sign-off's lock, design, bench and mutant checks at both levels
+# Sign-off's lock, design, bench, coverage and mutant checks at both levels
 ci-function:
-	signoff run signoff/pur_group.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group-function
-	signoff run signoff/pur_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_top-function
+	signoff run signoff/pur_group.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group-function
+	signoff run signoff/pur_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_top-function
 
 # The flow at full size, as far as each level goes
 ci-flow:
