@@ -50,8 +50,8 @@ if {[info exists ::env(REPORT_SDC)]} {
     puts $report "end check_setup"
 
     # Name what check_setup lists but no path can reach: asynchronous inputs
-    # bounded by set_max_delay, inputs that nothing reads, and register pins
-    # tied to a constant
+    # bounded by set_max_delay and the pins that they drive, inputs that
+    # nothing reads, and register pins tied to a constant
     puts $report "begin exempt"
     foreach name $async_inputs {
         puts $report "$name asynchronous"
@@ -68,6 +68,14 @@ if {[info exists ::env(REPORT_SDC)]} {
         }
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_ports -quiet -of_objects $net]]} {
+            set source [get_full_name [lindex [get_ports -of_objects $net] 0]]
+            if {$source in $async_inputs} {
+                puts $report "$name asynchronous"
+                continue
+            }
+        }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
                 puts $report "$name tied"

@@ -21,6 +21,13 @@ report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -dig
 # changed. Placement estimates left long routed nets over their capacitance
 # limit, and margins keep the new buffers under it once their wires are routed.
 global_route -start_incremental
+
+# Bring early leaf branches of clk to the registers' mean. Registers on port
+# paths must see the clock near it, and the placement estimate of the tree
+# put the ADC strip's branches about 0.5 ns later than the routed wires do.
+source flow/pur_top/clock_balance.tcl
+delay_early_leaves clk $leaf_margin $leaf_delay_cell $leaf_delay_rounds 0
+
 repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin [dict get $routed_margins setup]
 source flow/pur_top/sram_hold.tcl

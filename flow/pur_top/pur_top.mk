@@ -52,7 +52,7 @@ $(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8
 $(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
 	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
 
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/11_detail_route_top,$(BUILD)/pur_top/10_global_route.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/pur_top/sram_hold.tcl flow/pur_top/11_detail_route.tcl))
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/11_detail_route_top,$(BUILD)/pur_top/10_global_route.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/pur_top/sram_hold.tcl flow/common/sram_clock.tcl flow/pur_top/clock_balance.tcl flow/pur_top/11_detail_route.tcl))
 $(BUILD)/pur_top/11_detail_route.odb: $(BUILD)/pur_top/stamps/11_detail_route_top
 	$(call layout_stage,pur_top,../pur_top/11_detail_route,11_detail_route)
 $(BUILD)/pur_top/11_detail_route.def: $(BUILD)/pur_top/11_detail_route.odb

@@ -79,6 +79,9 @@ set tree_max_skew 0.15
 set sram_clock_advance 0.7
 set sram_clock_buffer sg13g2_buf_4
 set aclk_delay_cell sg13g2_dlygate4sd3_1
+set leaf_margin 0.25
+set leaf_delay_cell sg13g2_dlygate4sd1_1
+set leaf_delay_rounds 3
 set aclk_delay_cells_max 12
 set sram_hold_cell sg13g2_dlygate4sd1_1
 set sram_hold_rounds 3
