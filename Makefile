@@ -19,6 +19,7 @@ help:
 	@echo "     LEVEL-cts | -global-route | -route | -final | -gds | -views | -picture | -runtimes   (LEVEL: pur_group$(if $(wildcard flow/pur_top/pur_top.mk), or pur_top))"
 	@echo "make LEVEL-equiv | -equiv-final | -check-flow"
 	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
+	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -40,5 +41,9 @@ test-check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
 .PHONY: test-check-flow
 test-check-flow: $(BUILD)/pur_group/final.odb
 	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) MODES="$(pur_group_MODES)" tests/check_flow_test.sh
+include tools/targets.mk
+include scripts/flat_timing.mk
+include scripts/targets.mk
+include scripts/gatesim.mk
 include scripts/signoff.mk
 include scripts/ci.mk

@@ -13,21 +13,30 @@ ci-function:
 	signoff run signoff/pur_group.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group-function
 	signoff run signoff/pur_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_top-function
 
-# The flow at full size, as far as each level goes
+# The flow at full size, to GDS at both levels
 ci-flow:
 	$(MAKE) pur_group-gds
-	$(MAKE) pur_top-route
+	$(MAKE) pur_top-gds
 
-# The project's own checks of the layouts and the flow
+# The project's own checks of the layouts, the flow and the netlists, and
+# each check on its faulty inputs
 ci-checks: ci-flow
 	$(MAKE) pur_group-check-flow
+	$(MAKE) pur_top-check-flow
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift
+	$(MAKE) reset-x
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-check-flow
+	$(MAKE) test-scan-shift
+	$(MAKE) test-reset-x
+	$(MAKE) test-flat-timing
+	$(MAKE) test-targets
 
-# The partition's last netlist against the RTL
+# Each level's last netlist against the RTL
 ci-equiv: ci-flow
 	$(MAKE) pur_group-equiv-final
+	$(MAKE) pur_top-equiv-final
 
 # Sign-off's early checks on each level's placed layout
 ci-early: ci-flow

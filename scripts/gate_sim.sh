@@ -1,0 +1,120 @@
+#!/usr/bin/env bash
+# Gate-level scan shift and reset simulations
+# usage: gate_sim.sh scan|reset LEVEL OUT NETLIST... [-- PLUSARGS]
+
+set -u -o pipefail
+check=$1
+level=$2
+out=$3
+shift 3
+netlists=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+    netlists+=("$1")
+    shift
+done
+[ $# -gt 0 ] && shift
+plusargs=("$@")
+
+python=${PYTHON:-python3}
+timeout=${SIM_TIMEOUT:-1800}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=$kit/sg13g2_stdcell/verilog
+srams=$kit/sg13g2_sram/verilog
+
+case $check in
+    scan) name="scan shift"; bench=pur_scan_tb ;;
+    reset) name="reset from X"; bench=pur_reset_tb ;;
+    *) echo "gate_sim: unknown check '$check' (scan or reset)"; exit 2 ;;
+esac
+case $level in
+    pur_group) count=GROUP_CHAINS; define= ;;
+    pur_top) count=SCAN_CHAINS; define=+define+LEVEL_TOP ;;
+    *) echo "gate_sim: unknown level '$level'"; exit 2 ;;
+esac
+
+finish() {
+    echo "$name: $level $1" | tee "$out/result.txt"
+    [ "$1" = pass ]
+    exit
+}
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# Refuse to run without the simulator or a netlist
+if [ -z "${SIM_RUN:-}" ]; then
+    echo "gate_sim: SIM_RUN must name the simulator's command (make sets it from tools/sim.mk)"
+    finish fail
+fi
+for netlist in "${netlists[@]}"; do
+    if [ ! -s "$netlist" ]; then
+        echo "gate_sim: no netlist $netlist"
+        finish fail
+    fi
+done
+
+# Find the SRAM models that the netlists use
+models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+for macro in $(grep -ohE '^\s*RM_IHPSG13_\w+' "${netlists[@]}" | sort -u); do
+    models+=("$srams/$macro.v")
+    case $macro in
+        RM_IHPSG13_1P_*) models+=("$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v") ;;
+        RM_IHPSG13_2P_*) models+=("$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v") ;;
+    esac
+done
+mapfile -t models < <(printf '%s\n' "${models[@]}" | awk '!seen[$0]++')
+for model in "${models[@]}"; do
+    if [ ! -f "$model" ]; then
+        echo "gate_sim: no model $model"
+        finish fail
+    fi
+done
+
+# Trace the chains into the bench's include file
+traced=1
+if [ "$check" = scan ]; then
+    echo "$name: tracing the chains of $level"
+    $python scripts/scan_chains.py "${netlists[@]}" --top "$level" \
+        $(printf -- '--cells %s ' "${models[@]}") --package rtl/pur_pkg.sv --count $count \
+        --svh "$out/chains.svh" --list "$out/chains.txt" > "$out/trace.log" 2>&1
+    status=$?
+    grep -E "^  chain|FAIL|flops on chains" "$out/trace.log" | sed 's/^/  /'
+    if [ $status -ne 0 ]; then
+        traced=0
+    fi
+    if [ ! -s "$out/chains.svh" ]; then
+        echo "$name: no chain could be traced, see $out/trace.log"
+        finish fail
+    fi
+fi
+
+# List the files, bench last
+{
+    printf '%s\n' "${models[@]}"
+    printf '%s\n' "${netlists[@]}"
+    echo "+incdir+$out"
+    [ -n "$define" ] && echo "$define"
+    echo "tb/$bench.sv"
+} > "$out/files.f"
+
+# Simulate
+echo "$name: simulating $level (${netlists[*]})"
+start=$(date +%s)
+timeout "$timeout" $SIM_RUN -f "$out/files.f" --top $bench "${plusargs[@]}" > "$out/sim.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+grep -E "^(shift|reset): " "$out/sim.log" | sed 's/^/  /'
+echo "$name: simulation exit $status after $seconds s, log $out/sim.log"
+echo "$level $check $seconds" > "$out/runtime.txt"
+
+if [ $status -eq 124 ]; then
+    echo "$name: simulation timed out after $timeout s"
+    finish fail
+fi
+if [ $status -ne 0 ] && ! grep -qE "^(shift|reset): FAIL" "$out/sim.log"; then
+    tail -n 20 "$out/sim.log" | sed 's/^/  /'
+fi
+if [ $status -eq 0 ] && [ $traced -eq 1 ] && grep -qE "^(shift|reset): PASS" "$out/sim.log"; then
+    finish pass
+fi
+finish fail
