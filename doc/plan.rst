@@ -268,7 +268,7 @@ channels between them, since no signal crosses a channel. West of the
 column a strip of top rows, about 25 um wide, holds the ADC input
 registers and the ``adc_valid`` buffers beside each partition's ADC pins.
 Each partition has its ADC pins on its west edge and every other pin on
-its east edge, with the lane pins at the south end of that edge. Groups 2
+its east edge, with the lane pins at the north end of that edge. Groups 2
 and 3 are placed mirrored about the x-axis, so the lane pins of groups 1
 and 2 lie beside the die's horizontal center line and those of groups 0
 and 3 about 500 um from it.
