@@ -68,13 +68,23 @@ if {[info exists ::env(REPORT_SDC)]} {
         }
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
+        # Follow port buffers back to the port
         set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [llength [get_ports -quiet -of_objects $net]]} {
-            set source [get_full_name [lindex [get_ports -of_objects $net] 0]]
-            if {$source in $async_inputs} {
-                puts $report "$name asynchronous"
-                continue
+        set source ""
+        for {set step 0} {$step < 4 && $net ne ""} {incr step} {
+            if {[llength [get_ports -quiet -of_objects $net]]} {
+                set source [get_full_name [lindex [get_ports -of_objects $net] 0]]
+                break
             }
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set cell [get_cells -of_objects $driver]
+            if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
+            set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
+        }
+        if {$source in $async_inputs} {
+            puts $report "$name asynchronous"
+            continue
         }
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {

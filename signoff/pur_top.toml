@@ -35,6 +35,12 @@ from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "board reset pins, asynchronous to both clocks"
 
+# Accesses are word aligned, and the specification ignores the two byte-offset bits
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte-offset bits of word-aligned AXI4-Lite addresses, ignored by the specification"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,16 +8,10 @@ pur_top_RTL := rtl/pur_pkg.sv $(filter-out rtl/pur_pkg.sv,$(sort rtl/pur_top.sv 
 	$(foreach module,$(pur_top_MODULES),$(shell $(PYTHON) scripts/rtl_files.py $(module) rtl))))
 
 
-# The partition's abstract views, or its floorplan outline until they exist
-ifeq ($(words $(wildcard $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib))),4)
+# The partition's abstract views, which make builds first from a clean checkout
 pur_top_PARTITION_LEF := $(BUILD)/pur_group/pur_group.lef
 pur_top_PARTITION_LIB := $(BUILD)/pur_group/pur_group_slow.lib
 pur_top_PARTITION_VIEWS := $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib)
-else
-pur_top_PARTITION_LEF := $(BUILD)/pur_top/pur_group_outline.lef
-pur_top_PARTITION_LIB := $(BUILD)/pur_top/pur_group_outline_slow.lib
-pur_top_PARTITION_VIEWS := $(pur_top_PARTITION_LEF) $(pur_top_PARTITION_LIB)
-endif
 
 pur_top_SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
@@ -71,10 +65,6 @@ $(BUILD)/pur_top/pur_top_routed.png: $(BUILD)/pur_top/stamps/picture_routed
 .PHONY: pur_top-pictures
 pur_top-pictures: $(BUILD)/pur_top/pur_top_placed.png $(BUILD)/pur_top/pur_top_routed.png
 
-# Outline and wireless timing view of the partition from its power grid stage
-$(BUILD)/pur_top/pur_group_outline.lef $(BUILD)/pur_top/pur_group_outline_slow.lib &: $(BUILD)/pur_group/3_pdn.odb flow/pur_top/outline.tcl
-	LEVEL=pur_group BUILD_DIR=$(BUILD)/pur_group FLOW_SDC=$(pur_group_FLOW_SDC) OUTLINE_DIR=$(BUILD)/pur_top \
-	FLOW_THREADS=$(FLOW_THREADS) scripts/run_step.sh $(BUILD)/pur_top 0_outline $(PNR_RUN) flow/pur_top/outline.tcl
 
 # Equivalence and the flow check, with both clocks
 pur_top_CLOCKS := clk aclk

@@ -18,6 +18,7 @@ set spectrum_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set pair_channel 90.0
 set pair_gap 10.08
 set sram_halo 10.0
+set sram_row_gap 4.8
 
 # Pins
 set async_inputs {rst_n aresetn}
@@ -41,9 +42,10 @@ set cross_offset 30.0
 set sram_strap_width 2.0
 set sram_strap_pitch 15.12
 
-# Placement
+# Placement, with a buffer on every port that switches
 set place_density 0.70
 set place_seed 1
+set port_buffers 1
 
 # Scan chains as the package declares them, the partitions' first
 set package_file [open rtl/pur_pkg.sv]
@@ -91,15 +93,12 @@ set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# Take the partition's abstract views once all exist, else its floorplan outline
+# The partition's abstract views, which make writes before the top starts
 set blocks {pur_group}
 foreach file {pur_group.lef pur_group_slow.lib pur_group_typ.lib pur_group_fast.lib} {
     if {![file exists build/pur_group/$file]} {
-        set blocks {}
+        error "settings: no build/pur_group/$file, so the partition's views are not written yet"
     }
-}
-if {$blocks eq ""} {
-    lappend extra_lefs $build_dir/pur_group_outline.lef
 }
 
 # Routed timing with the capacitance of maximum and minimum RC, and its repair
