@@ -193,16 +193,17 @@ puts [format "floorplan: SRAM corridor %.1f um beside the spectrum pairs, %.1f u
 # every row out of the channels between partitions and between SRAM pairs.
 cut_rows -halo_width_x $partition_halo -halo_width_y [expr {$channel / 2}]
 
-# Shorten the rows that end beside an SRAM's west side. At the partitions'
-# halo the cells' n-wells came within 1.8 um of the spectrum banks' own
-# wells, which the kit's well spacing rules forbid.
+# Shorten the rows that end beside an SRAM's west side, or beside its
+# corners above and below. At the partitions' halo the cells' n-wells came
+# within 1.8 um of the SRAMs' own wells, which the kit's well spacing rules
+# forbid.
 set row_gap [expr {round($sram_row_gap * $dbu)}]
 set shortened 0
 foreach sram [concat $event_srams $spectrum_srams] {
     set box [$sram getBBox]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+        if {[$row_box yMax] <= [$box yMin] - $row_gap || [$row_box yMin] >= [$box yMax] + $row_gap} continue
         if {[$row_box xMax] > [$box xMin] || [$row_box xMax] <= [$box xMin] - $row_gap} continue
         lassign [$row getOrigin] x y
         set spacing [$row getSpacing]
