@@ -109,7 +109,8 @@ First review
        since no signal crosses them, and the outline is derived from the
        measured areas.
      - trial synthesis of both levels and the outline derivation in the
-       plan (runs record *Trial synthesis*)
+       plan (runs record *Trial synthesis*); the frozen outline and cell
+       areas of the sign-off runs (runs record *Top sign-off*)
    * - R10
      - In a stack of four top SRAMs with pins toward the center, three pin
        edges face another macro, and 40 um channels between stacked SRAMs
@@ -117,7 +118,8 @@ First review
      - high
      - The stacks are face-to-face pairs sharing a channel of about 90 um.
      - top global and detailed routing on the designed floorplan (runs
-       record *First layout*)
+       records *First layout* and *Top closure*), and the sign-off routing
+       and DRC checks of the top (runs record *Top sign-off*)
    * - R11
      - The top had no rows near its ADC ports, so 225 ADC nets ran 2.4 mm
        through the channels, and a partition's early clock pin ended the
@@ -125,16 +127,17 @@ First review
      - medium
      - The ADC inputs are registered in a strip of top rows along the west
        edge, beside each partition's ADC pins.
-     - top placement and routing; the sign-off clock and electrical
-       checks at the top are open until the first sign-off run
+     - top placement and routing, and the sign-off clock and electrical
+       checks of the top, which needed the strip's clock leaves delayed
+       and every port buffered (runs record *Top sign-off*)
    * - R12
      - An SRAM clock 0.5 ns early does not cover data-in hold, which is
        1.03 ns at the slow corner, on about 1,250 pins.
      - medium
      - SRAM clocks are as early as the tree allows, and hold delay cells
        beside the pins make up the rest.
-     - hold at the slow and fast corners at both levels; sign-off timing
-       is open until the first sign-off run
+     - the sign-off slack check, hold at the slow and fast corners, at
+       both levels (runs records *Partition sign-off* and *Top sign-off*)
 
 Second review
 -------------

@@ -84,7 +84,25 @@ inactive, so a tester must not expect a reset during scan. The block has
 Deliverables
 ------------
 
-``make`` builds the hand-off views of both levels from a clean checkout:
-the GDS with the SRAMs merged, the LEF and the Liberty views of the
-partition for each corner, the netlists, the parasitics and the SDC by
-mode. The README lists which of them are built and signed off so far.
+``make handoff`` builds the hand-off views of both levels from a clean
+checkout into ``build/handoff/LEVEL``, with a checksum file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout, with the kit's cells, the SRAMs and, at the top, the partition merged
+   * - ``LEVEL.lef``
+     - the abstract, pins and obstructions
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views, each written in a session with its corner alone
+   * - ``LEVEL.v``
+     - the routed netlist, fill cells left out
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+     - parasitics at maximum and minimum RC
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.flow.sdc``
+     - the constraints by mode; the partition's are its port budgets
+
+The README says which level is signed off.

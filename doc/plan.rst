@@ -411,6 +411,29 @@ since the top region fits at 59% against the 70% budget, and the die
 stays within 7 mm2 by 84,000 um2 (1.2%). The outline is frozen at RTL
 freeze and never grows.
 
+The outline was frozen at RTL freeze with the figures below, each
+measured on the layouts of that commit by the run named (runs record
+*Top sign-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+     - Measured by
+   * - ``pur_top`` die
+     - 3,326.40 x 2,079.00 um, 6.916 mm2, aspect ratio 1.600
+     - ``make targets``; sign-off figure ``die_area_um2``
+   * - ``pur_group`` outline
+     - 1,966.56 x 506.52 um, 0.996 mm2
+     - partition LEF; sign-off figure ``die_area_um2`` of ``pur_group``
+   * - partition starting utilization
+     - 61.99%, flip-flops counted as scan flip-flops (58.67% without)
+     - ``make targets``
+   * - channels between partitions
+     - 10.08 um, all three
+     - ``make targets``
+
 The late change
 ---------------
 

@@ -111,3 +111,43 @@ diagnosis.
      - 0
      - n/a
      - *Top closure*
+   * - whole sign-off on deterministic GDS
+     - pur_group
+     - SIGNOFF PASS
+     - +0.325
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 259,272
+     - *Top sign-off*
+   * - first whole sign-off, to GDS with edge diodes
+     - pur_top
+     - SIGNOFF FAIL (structure, electrical, drc)
+     - +0.170
+     - 0
+     - +0.099
+     - n/a
+     - 144
+     - 1,025,090
+     - *Top sign-off*
+   * - port buffers, rows 4.8 um from the SRAMs' sides
+     - pur_top
+     - SIGNOFF FAIL (drc)
+     - +0.502
+     - 0
+     - +0.110
+     - n/a
+     - 5
+     - 1,008,900
+     - *Top sign-off*
+   * - rows clear of the SRAMs' corners
+     - pur_top
+     - SIGNOFF PASS
+     - +0.492
+     - 0
+     - +0.105
+     - n/a
+     - 0
+     - 1,013,600
+     - *Top sign-off*

@@ -69,3 +69,8 @@ pur_top-pictures: $(BUILD)/pur_top/pur_top_placed.png $(BUILD)/pur_top/pur_top_r
 # Equivalence and the flow check, with both clocks
 pur_top_CLOCKS := clk aclk
 $(eval $(call level_checks,pur_top))
+
+# Picture for the README, reduced to 800 pixels wide and committed
+.PHONY: readme-picture
+readme-picture: $(BUILD)/pur_top/pur_top_routed.png
+	convert $< -resize 800x doc/pur_top_routed.png
