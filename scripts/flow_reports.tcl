@@ -50,8 +50,8 @@ if {[info exists ::env(REPORT_SDC)]} {
     puts $report "end check_setup"
 
     # Name what check_setup lists but no path can reach: asynchronous inputs
-    # bounded by set_max_delay and the pins that they drive, inputs that
-    # nothing reads, and register pins tied to a constant
+    # bounded by set_max_delay, the pins that they drive through port
+    # buffers, and inputs that nothing reads
     puts $report "begin exempt"
     foreach name $async_inputs {
         puts $report "$name asynchronous"
@@ -66,14 +66,13 @@ if {[info exists ::env(REPORT_SDC)]} {
             }
             continue
         }
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        # Follow port buffers back to the port
-        set net [get_nets -quiet -of_objects $pin]
-        set source ""
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
         for {set step 0} {$step < 4 && $net ne ""} {incr step} {
-            if {[llength [get_ports -quiet -of_objects $net]]} {
-                set source [get_full_name [lindex [get_ports -of_objects $net] 0]]
+            set ports [get_ports -quiet -of_objects $net]
+            if {[llength $ports]} {
+                if {[get_full_name [lindex $ports 0]] in $async_inputs} {
+                    puts $report "$name asynchronous"
+                }
                 break
             }
             set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -81,15 +80,6 @@ if {[info exists ::env(REPORT_SDC)]} {
             set cell [get_cells -of_objects $driver]
             if {![string match sg13g2_buf_* [get_property $cell ref_name]]} break
             set net [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/A]]
-        }
-        if {$source in $async_inputs} {
-            puts $report "$name asynchronous"
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
-                puts $report "$name tied"
-            }
         }
     }
     puts $report "end exempt"
