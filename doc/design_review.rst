@@ -119,7 +119,9 @@ First review
      - The stacks are face-to-face pairs sharing a channel of about 90 um.
      - top global and detailed routing on the designed floorplan (runs
        records *First layout* and *Top closure*), and the sign-off routing
-       and DRC checks of the top (runs record *Top sign-off*)
+       and DRC checks of the top (runs record *Top sign-off*); the global
+       route still leaves 273 edges over their adjusted capacity in the
+       pair channels, listed as open
    * - R11
      - The top had no rows near its ADC ports, so 225 ADC nets ran 2.4 mm
        through the channels, and a partition's early clock pin ended the

@@ -147,7 +147,7 @@ diagnosis.
      - +0.492
      - 0
      - +0.105
-     - n/a
+     - 273
      - 0
      - 1,013,600
      - *Top sign-off*

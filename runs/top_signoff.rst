@@ -27,7 +27,27 @@ between the placement estimate of the tree and the extracted wires. The
 top's detailed routing stage now puts a delay cell ahead of the buffer of
 every leaf net whose registers arrive more than 0.25 ns early, on the
 extracted wires. That took 29 cells in one round, and the earliest register
-is now 0.33 ns early.
+was then 0.33 ns early (layout of commit e3a2d45). On the layout of the
+third run it is 0.32 ns early (3.116 against 3.440 ns, ``make targets``).
+The ``aclk`` registers there arrive 0.26 ns before the mean of ``clk`` at
+the slow corner, because the routed leaf delays and the routed wires moved
+``clk`` after the tree step had balanced ``aclk`` to it. Sign-off's clock
+check passes with both.
+
+Global routing
+--------------
+
+The top's global route leaves 273 gcell edges over their adjusted capacity
+by 330 tracks, mostly in the spectrum pair channels, where the capture
+flip-flops, the hold cells and the read-modify-write datapath meet:
+
+::
+
+   [INFO GRT-9010] 273 gcell edges exceed the adjusted capacity by 330 tracks; all have free tracks.
+
+Every such edge still has free tracks, and detailed routing ends with no
+violation, but the plan's bar of no overflow is not met. The item stands
+in ``signoff/pending``.
 
 First whole run
 ---------------
