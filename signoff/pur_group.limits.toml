@@ -17,6 +17,11 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
 
+# Partition outline, fixed at RTL freeze: 1,966.56 x 506.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 996102
+
 # Half of the 3% static drop budget, the top keeps the other half
 [limits]
 ir_drop_pct = 1.5

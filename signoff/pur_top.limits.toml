@@ -72,10 +72,10 @@ load_ff = 20
 figure = "bench_events_per_kcycle"
 min = 248
 
-# Whole outline, SRAMs included
+# Whole outline, SRAMs included, fixed at RTL freeze: 3,326.40 x 2,079.00 um
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6915586
 
 # Half of the 3% static drop budget, the partitions keep the other half
 [limits]
