@@ -71,6 +71,7 @@
       "+test=isolated",
       "+test=shared",
       "+test=pileup",
+      "+test=filters",
       "+test=order",
       "+test=order +seed=2",
       "+test=counters",

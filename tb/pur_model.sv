@@ -220,16 +220,13 @@ package pur_model_pkg;
       end
     endfunction
 
-    function int x_at(int lane, int m);
+    // Sample or difference m of a lane, zero before the fill
+    function longint history_at(int lane, int m, bit difference);
       if (m < 0)
         return 0;
-      return x_hist[lane][m % HISTORY];
-    endfunction
-
-    function longint d_at(int lane, int m);
-      if (m < 0)
-        return 0;
-      return d_hist[lane][m % HISTORY];
+      if (difference)
+        return d_hist[lane][m % HISTORY];
+      return longint'(x_hist[lane][m % HISTORY]);
     endfunction
 
     // Write through the AXI port, returns 1 when a fill starts
@@ -413,9 +410,9 @@ package pur_model_pkg;
       // Run the filters
       for (int lane = 0; lane < CHANNELS; lane++) begin
         x_hist[lane][idx] = x[lane];
-        d_new = longint'(x[lane]) - longint'(x_at(lane, n - k));
+        d_new = longint'(x[lane]) - history_at(lane, n - k, 0);
         d_hist[lane][idx] = d_new;
-        d_old = d_at(lane, n - k - g);
+        d_old = history_at(lane, n - k - g, 1);
         trap[lane] = trap[lane] + d_new - d_old;
         restored[lane] = sat20((trap[lane] - (base[lane] >>> 8)) >>> trap_shift);
         if (lane == trace_lane)
@@ -423,9 +420,9 @@ package pur_model_pkg;
 
         fast = 0;
         for (int j = 0; j < kf; j++)
-          fast = fast + x_at(lane, n - j);
+          fast = fast + history_at(lane, n - j, 0);
         for (int j = kf; j < 2 * kf; j++)
-          fast = fast - x_at(lane, n - j);
+          fast = fast - history_at(lane, n - j, 0);
         fast_now[lane] = fast;
 
         threshold = int'(threshold_word[lane] & 32'hFFFF);

@@ -474,8 +474,6 @@ module pur_tb;
     int read_accepted_at;
     int write_answered_at;
     int read_answered_at;
-    real write_accepted_time;
-    real read_accepted_time;
     int write_latency;
     int read_latency;
     int normal_write_latency;
@@ -488,8 +486,6 @@ module pur_tb;
       read_accepted_at = -1;
       write_answered_at = -1;
       read_answered_at = -1;
-      write_accepted_time = 0.0;
-      read_accepted_time = 0.0;
       write_latency = 0;
       read_latency = 0;
       normal_write_latency = 1000;
@@ -500,144 +496,134 @@ module pur_tb;
     endfunction
 
     // AXI4-Lite master
-    task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
-                             input int data_delay, output logic [1:0] resp, output bit done);
+    task automatic offer_data(input logic [31:0] data, input logic [3:0] strb);
+      drv_s_axi_wdata <= data;
+      drv_s_axi_wstrb <= strb;
+      drv_s_axi_wvalid <= 1'b1;
+    endtask
+
+    task automatic drop_request(input bit write);
+      if (write) begin
+        drv_s_axi_awvalid <= 1'b0;
+        drv_s_axi_wvalid <= 1'b0;
+      end else begin
+        drv_s_axi_arvalid <= 1'b0;
+      end
+    endtask
+
+    task automatic set_response_ready(input bit write, input bit level);
+      if (write)
+        drv_s_axi_bready <= level;
+      else
+        drv_s_axi_rready <= level;
+    endtask
+
+    // One write or read. A write offers its data data_delay cycles after its address.
+    task automatic axi_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                              input int data_delay, output logic [31:0] rdata, output logic [1:0] resp, output bit done);
+      string what;
       int waited;
       int held;
+      int ready_delay;
       bit taken;
+      bit valid;
+      bit ready;
+      real accepted_time;
+      int latency;
+      what = write ? "write to" : "read of";
       done = 0;
       resp = 2'b11;
-      taken = 0;
+      rdata = 0;
       waited = 0;
       @(posedge aclk);
-      drv_s_axi_awaddr <= addr;
-      drv_s_axi_awvalid <= 1'b1;
-      if (data_delay == 0) begin
-        drv_s_axi_wdata <= data;
-        drv_s_axi_wstrb <= strb;
-        drv_s_axi_wvalid <= 1'b1;
+      if (write) begin
+        drv_s_axi_awaddr <= addr;
+        drv_s_axi_awvalid <= 1'b1;
+        if (data_delay == 0)
+          offer_data(wdata, strb);
+      end else begin
+        drv_s_axi_araddr <= addr;
+        drv_s_axi_arvalid <= 1'b1;
       end
-      while (!taken) begin
+      forever begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          drv_s_axi_awvalid <= 1'b0;
-          drv_s_axi_wvalid <= 1'b0;
+          drop_request(write);
           return;
         end
-        if (s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1) begin
-          taken = 1;
-        end else begin
-          waited++;
-          if (waited == data_delay) begin
-            drv_s_axi_wdata <= data;
-            drv_s_axi_wstrb <= strb;
-            drv_s_axi_wvalid <= 1'b1;
-          end
-          if (waited > AXI_TIMEOUT) begin
-            fail($sformatf("write to %h never accepted", addr));
-            drv_s_axi_awvalid <= 1'b0;
-            drv_s_axi_wvalid <= 1'b0;
-            return;
-          end
+        if (write)
+          taken = s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1;
+        else
+          taken = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+        if (taken)
+          break;
+        waited++;
+        if (write && waited == data_delay)
+          offer_data(wdata, strb);
+        if (waited > AXI_TIMEOUT) begin
+          fail($sformatf("%s %h never accepted", what, addr));
+          drop_request(write);
+          return;
         end
       end
-      write_accepted_at = aclk_count;
-      write_accepted_time = $realtime;
-      drv_s_axi_awvalid <= 1'b0;
-      drv_s_axi_wvalid <= 1'b0;
+      accepted_time = $realtime;
+      if (write)
+        write_accepted_at = aclk_count;
+      else
+        read_accepted_at = aclk_count;
+      drop_request(write);
 
       // Response, with ready held off for a number of cycles once valid is seen
       waited = 0;
       held = 0;
-      if (bready_delay == 0)
-        drv_s_axi_bready <= 1'b1;
+      ready_delay = write ? bready_delay : rready_delay;
+      if (ready_delay == 0)
+        set_response_ready(write, 1'b1);
       forever begin
         @(posedge aclk);
         if (aresetn !== 1'b1) begin
-          drv_s_axi_bready <= 1'b0;
+          set_response_ready(write, 1'b0);
           return;
         end
-        if (s_axi_bready === 1'b1 && s_axi_bvalid === 1'b1)
+        valid = write ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1;
+        ready = write ? s_axi_bready === 1'b1 : s_axi_rready === 1'b1;
+        if (ready && valid)
           break;
-        if (s_axi_bvalid === 1'b1) begin
+        if (valid) begin
           held++;
-          if (held >= bready_delay)
-            drv_s_axi_bready <= 1'b1;
+          if (held >= ready_delay)
+            set_response_ready(write, 1'b1);
         end
         waited++;
         if (waited > AXI_TIMEOUT) begin
-          fail($sformatf("write to %h never answered", addr));
-          drv_s_axi_bready <= 1'b0;
+          fail($sformatf("%s %h never answered", what, addr));
+          set_response_ready(write, 1'b0);
           return;
         end
       end
-      resp = s_axi_bresp;
-      write_answered_at = aclk_count;
-      write_latency = $rtoi(($realtime - write_accepted_time) / (2.0 * period_ns) + 0.5);
-      drv_s_axi_bready <= 1'b0;
+      latency = $rtoi(($realtime - accepted_time) / (2.0 * period_ns) + 0.5);
+      if (write) begin
+        resp = s_axi_bresp;
+        write_answered_at = aclk_count;
+        write_latency = latency;
+      end else begin
+        rdata = s_axi_rdata;
+        resp = s_axi_rresp;
+        read_answered_at = aclk_count;
+        read_latency = latency;
+      end
+      set_response_ready(write, 1'b0);
       done = 1;
     endtask
 
-    task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
-      int waited;
-      int held;
-      done = 0;
-      resp = 2'b11;
-      data = 0;
-      waited = 0;
-      @(posedge aclk);
-      drv_s_axi_araddr <= addr;
-      drv_s_axi_arvalid <= 1'b1;
-      forever begin
-        @(posedge aclk);
-        if (aresetn !== 1'b1) begin
-          drv_s_axi_arvalid <= 1'b0;
-          return;
-        end
-        if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
-          break;
-        waited++;
-        if (waited > AXI_TIMEOUT) begin
-          fail($sformatf("read of %h never accepted", addr));
-          drv_s_axi_arvalid <= 1'b0;
-          return;
-        end
-      end
-      read_accepted_at = aclk_count;
-      read_accepted_time = $realtime;
-      drv_s_axi_arvalid <= 1'b0;
+    task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input int data_delay, output logic [1:0] resp, output bit done);
+      logic [31:0] ignored;
+      axi_access(1'b1, addr, data, strb, data_delay, ignored, resp, done);
+    endtask
 
-      // Response, with ready held off for a number of cycles once valid is seen
-      waited = 0;
-      held = 0;
-      if (rready_delay == 0)
-        drv_s_axi_rready <= 1'b1;
-      forever begin
-        @(posedge aclk);
-        if (aresetn !== 1'b1) begin
-          drv_s_axi_rready <= 1'b0;
-          return;
-        end
-        if (s_axi_rready === 1'b1 && s_axi_rvalid === 1'b1)
-          break;
-        if (s_axi_rvalid === 1'b1) begin
-          held++;
-          if (held >= rready_delay)
-            drv_s_axi_rready <= 1'b1;
-        end
-        waited++;
-        if (waited > AXI_TIMEOUT) begin
-          fail($sformatf("read of %h never answered", addr));
-          drv_s_axi_rready <= 1'b0;
-          return;
-        end
-      end
-      data = s_axi_rdata;
-      resp = s_axi_rresp;
-      read_answered_at = aclk_count;
-      read_latency = $rtoi(($realtime - read_accepted_time) / (2.0 * period_ns) + 0.5);
-      drv_s_axi_rready <= 1'b0;
-      done = 1;
+    task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp, output bit done);
+      axi_access(1'b0, addr, '0, '0, 0, data, resp, done);
     endtask
 
     // Clock and reset helpers
@@ -917,6 +903,7 @@ module pur_tb;
         "registers": test_registers();
         "resets": test_resets();
         "workload": test_workload();
+        "filters": test_filters();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("FIGURE cycles %0d", edge_now);

@@ -936,6 +936,72 @@
       reg_expect(32'h014, 0, "EVENT_COUNT");
     endtask
 
+    // Fast filter of every length, thresholds at their bounds and baselines through a core reset
+    task automatic test_filters();
+      pur_segment segs[$];
+      pur_segment seg;
+      int at;
+      int threshold;
+      int slope;
+
+      // Plan one segment for each FAST value, over levels with alternate bits set
+      at = stim.index;
+      for (int fast = 0; fast < 8; fast++) begin
+        seg = new($sformatf("kf %0d", fast + 1), 16, 4, 19, 0, 240);
+        seg.fast = fast;
+        seg.spectrum = 7;
+        levels(at, (fast % 2 == 0) ? 32'h0AAA : 32'h1555);
+        for (int lane = 0; lane < CHANNELS; lane++) begin
+          pulse(at + 60 + 3 * lane, lane, rng.range(300, 1500));
+          pulse(at + 140 + 3 * lane, lane, rng.range(300, 1500));
+        end
+        segs.push_back(seg);
+        at += seg.samples;
+      end
+
+      // Plan steps of threshold - 1 and of threshold at kf = 1, where F(n) is the step itself
+      seg = new("threshold bounds", 16, 4, 19, 0, 420);
+      seg.fast = 0;
+      seg.coinc = 0;
+      seg.spectrum = 7;
+      levels(at, 3000);
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        threshold = 300 + 65 * lane;
+        seg.threshold[lane] = 32'h0040_0000 | word_t'(threshold);
+        pulse(at + 60 + lane, lane, threshold - 1);
+        pulse(at + 140 + lane, lane, 1 - threshold);
+        pulse(at + 220 + lane, lane, threshold);
+        pulse(at + 300 + lane, lane, -threshold);
+      end
+      segs.push_back(seg);
+      at += seg.samples;
+
+      // Plan ramps of both signs, so that every baseline moves away from zero
+      seg = new("baseline ramps", 16, 4, 19, 0, 400);
+      seg.baseline = 3;
+      seg.spectrum = 7;
+      levels(at, 8000);
+      for (int lane = 0; lane < CHANNELS; lane++) begin
+        slope = (lane % 2 == 0) ? lane + 1 : -(lane + 1);
+        for (int i = 40; i < seg.samples; i++)
+          pulse(at + i, lane, slope);
+      end
+      segs.push_back(seg);
+
+      run_plan(segs, 8);
+      for (int lane = 0; lane < CHANNELS; lane++)
+        if ((model.base[lane] >>> 8) == 0)
+          fail($sformatf("lane %0d: the ramp left the baseline at zero", lane));
+      finish_checks(drain_limit());
+
+      // Reset the core with no samples after it, then read every baseline
+      $display("PROGRESS %0t: baselines after a core reset", $time);
+      core_reset(16);
+      fresh_model();
+      check_baselines();
+      reg_expect(32'h014, 0, "EVENT_COUNT after a core reset");
+    endtask
+
     // Resets alone and together, in traffic and in every cycle of an access
     task automatic background_reads(ref bit stop, input int unsigned addr, input int unsigned want);
       logic [31:0] data;
