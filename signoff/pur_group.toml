@@ -2,6 +2,27 @@
 include = "signoff/pur_group.limits.toml"
 design = "designs/pur_group.json"
 
+
+# Cell Liberty of the kit's current release, which the flow times with too.
+# The flow platform's older copy can be named instead with -D cell_lib=...
+[vars]
+cell_lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/pur_group/1_synth.v"
 def = "build/pur_group/final.def"
