@@ -27,7 +27,25 @@ puts $channel "corner $corner"
 puts $channel "spef $spef"
 set found 0
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    set groups [dict create registers {} srams {} partitions {}]
+    # Write the arrival at the first cells behind the clock's own port, from
+    # which a partition's latency counts when it is placed in the top. The
+    # port's own arrival leaves out the driver that the constraints give it.
+    set bterm [[ord::get_db_block] findBTerm $clock]
+    if {$bterm ne "NULL"} {
+        set times {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set late [get_property [get_pins $pin] arrival_max_rise]
+            set early [get_property [get_pins $pin] arrival_min_rise]
+            if {[string is double -strict $late] && [string is double -strict $early]} {
+                lappend times [expr {($early + $late) / 2.0}]
+            }
+        }
+        if {[llength $times]} {
+            puts $channel [format "source %s %.4f" $clock [tcl::mathfunc::min {*}$times]]
+        }
+    }
+    set groups [dict create registers {} srams {} partitions {} adc_strip {}]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         set master [get_property $cell ref_name]
@@ -45,7 +63,11 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
             puts $channel "unset $clock [get_full_name $pin]"
             continue
         }
-        dict lappend groups $group [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+        set entry [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+        dict lappend groups $group $entry
+        if {$group eq "registers" && [string match u_adc_input* [get_full_name $pin]]} {
+            dict lappend groups adc_strip $entry
+        }
     }
 
     # Write each group's spread, and every macro pin by name
@@ -56,7 +78,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         puts $channel [format "arrival %s %s %d %.4f %.4f %.4f" $clock $group [llength $times] \
             [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
         incr found [llength $times]
-        if {$group eq "registers"} {
+        if {$group in {registers adc_strip}} {
             set sorted [lsort -real -index 1 $pins]
             puts $channel [format "earliest %s %s %s %.4f" $clock $group {*}[lindex $sorted 0]]
             puts $channel [format "latest %s %s %s %.4f" $clock $group {*}[lindex $sorted end]]

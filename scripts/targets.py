@@ -20,8 +20,11 @@ ASPECT_RATIO = (1.5, 1.7)
 # Kalemie-PUR implementation plan, Power: the specification's 3% static drop
 # per rail, shared as 1.5% in a partition and 1.5% in the top
 IR_DROP_SUM_PCT = 3.0
-# Kalemie-PUR implementation plan, Clocks: no bound is given on skew, insertion
-# delay, the SRAM clock advance or aclk against clk, so these are reported only
+# Kalemie-PUR implementation plan, Clocks: the register means of each partition
+# in place, of aclk and of the ADC strip stay within 0.2 ns of the top's clk
+# register mean at every corner. Skew, insertion delay and the SRAM clock
+# advance have no bound and are reported only.
+OFFSET_BOUND_NS = 0.2
 # Kalemie-PUR interface, Lane processing: the same latency in every lane
 LATENCY_LANES = 16
 
@@ -312,6 +315,8 @@ def read_arrivals(path):
                 found[words[0]] = words[1]
             elif words[0] == "arrival" and len(words) == 7:
                 found["groups"][(words[1], words[2])] = (int(words[3]), *(float(value) for value in words[4:7]))
+            elif words[0] == "source" and len(words) == 3:
+                found.setdefault("sources", {})[words[1]] = float(words[2])
             elif words[0] == "pin" and len(words) == 5:
                 found["pins"][words[3]] = (words[1], words[2], float(words[4]))
             elif words[0] in ("earliest", "latest") and len(words) == 5:
@@ -358,20 +363,29 @@ def check_clocks(args):
         if ("aclk", "registers") in found["groups"]:
             offset = found["groups"][("aclk", "registers")][2] - registers[2]
             record("clocks", f"{level} {corner}, aclk register mean less clk register mean", f"{offset:+.3f} ns",
-                   "none given", "info", path)
+                   f"within {OFFSET_BOUND_NS} ns", "pass" if abs(offset) <= OFFSET_BOUND_NS else "FAIL", path)
+        if ("clk", "adc_strip") in found["groups"]:
+            offset = found["groups"][("clk", "adc_strip")][2] - registers[2]
+            record("clocks", f"{level} {corner}, ADC strip register mean less clk register mean", f"{offset:+.3f} ns",
+                   f"within {OFFSET_BOUND_NS} ns", "pass" if abs(offset) <= OFFSET_BOUND_NS else "FAIL", path)
 
     # The partitions' registers in place: pin arrival at the top plus the partition's own
     for (level, corner), found in sorted(measured.items()):
         partition = measured.get((args.partition, corner))
         if level == args.partition or partition is None:
             continue
-        inside = partition["groups"][("clk", "registers")][2]
+        if "clk" not in partition.get("sources", {}):
+            record("clocks", f"{args.partition} {corner}, clk port arrival", "not measured", "", "FAIL", "")
+            continue
+        inside = partition["groups"][("clk", "registers")][2] - partition["sources"]["clk"]
         top_mean = found["groups"][("clk", "registers")][2]
         for pin, (clock, group, time) in sorted(found["pins"].items()):
             if group != "partitions" or clock != "clk":
                 continue
+            offset = time + inside - top_mean
             record("clocks", f"{level} {corner}, {pin.split('/')[0]} registers in place less top registers (means)",
-                   f"{time + inside - top_mean:+.3f} ns", "none given", "info", "both levels")
+                   f"{offset:+.3f} ns", f"within {OFFSET_BOUND_NS} ns",
+                   "pass" if abs(offset) <= OFFSET_BOUND_NS else "FAIL", "both levels")
     for level in args.levels:
         for corner in args.corners:
             if (level, corner) not in measured:

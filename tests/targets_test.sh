@@ -89,6 +89,13 @@ expect_failures arrivals "arrivals_cut.txt does not end
 pur_group slow clock arrivals: not measured
 pur_top fast clock arrivals: not measured" \
     --only clocks --arrivals $cases/arrivals_cut.txt
+# The top's slow arrivals with aclk 0.28 ns late, the ADC strip 0.32 ns early
+# and u_group1's clock pin 0.36 ns late, beside the built design's other files
+expect_failures offsets "aclk register mean less clk register mean: +0.278 ns
+ADC strip register mean less clk register mean: -0.322 ns
+u_group1 registers in place less top registers (means)" \
+    --only clocks --arrivals build/targets/arrivals_pur_group_slow.txt build/targets/arrivals_pur_group_fast.txt \
+    $cases/arrivals_offsets.txt build/targets/arrivals_pur_top_fast.txt
 expect_failures ir_sum "ir: VDD drop, pur_group + pur_top: 1.450 + 1.600 = 3.050%" \
     --only ir --ir pur_group=$cases/ir_group.json --ir pur_top=$cases/ir_top.json
 expect_failures ir_missing "ir: pur_top static drop: no report" \

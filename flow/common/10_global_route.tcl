@@ -15,7 +15,9 @@ global_route -congestion_report_file $build_dir/reports/10_congestion.rpt
 repair_antennas $antenna_cell -ratio_margin 30
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_margin ne ""} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -12,19 +12,6 @@ file mkdir $build_dir/reports
 # Clear the rows for repair cells and diodes
 remove_fillers
 
-# Repair setup and hold on the extracted wires, and route what changed
-if {$routed_margins ne ""} {
-    extract_corners routed
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    global_route -start_incremental
-    repair_timing -setup -setup_margin [dict get $routed_margins setup]
-    repair_timing -hold -hold_margin [dict get $routed_margins hold]
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/12_drc.rpt
-}
-
 # Repair antennas on the routed wires, then route the new diodes
 set antennas [check_antennas -report_file $build_dir/reports/12_antennas_routed.rpt]
 puts "final: $antennas antenna violations after detailed routing"

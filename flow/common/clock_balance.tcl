@@ -65,3 +65,151 @@ proc delay_early_leaves {clock margin cell rounds {estimate 1}} {
     }
     puts "clock balance: $count delay cells"
 }
+
+# Clock arrival of a rising edge at a pin at one corner, midway between early
+# and late as the port budgets take it. A session with several corners gives
+# the pin's arrival properties from different corners for early and late.
+proc corner_clock_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) } [$path tag] -> name] && $name eq $corner} {
+                lappend times [sta::time_sta_ui [$path arrival]]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        error "clock balance: $pin has no clock arrival at the $corner corner"
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# Mean latency from a partition's clock pin to its registers, which its views
+# session writes beside the Liberty of each corner
+proc block_latency {name corner} {
+    set file build/$name/${name}_$corner.latency
+    if {![file exists $file]} {
+        error "clock balance: no $file, so the partition's views are not written yet"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {^clk ([0-9.]+)\s*$} $text -> latency]} {
+        error "clock balance: $file holds no latency"
+    }
+    return $latency
+}
+
+# Partition instances with the mean arrival that their registers will see:
+# the arrival at the instance's clock pin plus the partition's own latency
+proc block_arrivals {corner} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $::blocks} continue
+        set arrival [expr {[corner_clock_arrival [$inst getName]/clk $corner] + [block_latency $master $corner]}]
+        lappend found [list $inst $arrival]
+    }
+    return $found
+}
+
+# Delay the clock pin of each partition whose registers would see clk more than
+# a margin before the top's registers, a cell at a time beside the pin. The tree
+# takes a partition's latency from its view's clock tree path, which is the
+# latest register's, so the partitions come out early by the rest.
+proc balance_blocks {margin cell most {estimate 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach entry [block_arrivals slow] {
+        lassign $entry inst arrival
+        set name [$inst getName]
+        set mean [mean_clock_arrival clk slow]
+        set gap [expr {$mean - $arrival}]
+        set step 0.0
+        set cells 0
+        lassign [center [[$inst findITerm clk] getBBox]] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        while {$cells < $most && $gap > max($margin, $step / 2)} {
+            incr count
+            incr cells
+            set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+                -buffer_name partition_clock_delay_$count -net_name partition_clock_delayed_$count]
+            if {$estimate} {
+                detailed_placement
+                estimate_parasitics -placement
+            }
+            set before $gap
+            lassign [lindex [lsearch -index 0 -inline -all [block_arrivals slow] $inst] 0] inst arrival
+            set gap [expr {$mean - $arrival}]
+            set step [expr {$before - $gap}]
+        }
+        puts [format "clock balance: %s registers %.3f ns before the top's mean behind %d delay cells" $name $gap $cells]
+    }
+    return $count
+}
+
+# Take an inserted clock delay cell out again, its loads back on its input net
+proc remove_delay_cell {inst} {
+    set block [ord::get_db_block]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $kept
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Delay a clock at its port until its registers' mean comes within a margin of
+# the mean of clk, with the coarser cells first, a cell at a time beside the
+# port. A cell that would leave the clock later than the margin is taken out
+# again, and the next finer cell tried.
+proc delay_clock_port {clock margin cells most {estimate 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm $clock]
+    lassign [center [$port getBBox]] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $clock slow]}]
+    puts [format "clock balance: %s arrives %.3f ns before clk" $clock $gap]
+    set count 0
+    foreach cell $cells {
+        while {$count < $most && $gap > $margin} {
+            set root [[$port getNet] getName]
+            set inserted [insert_buffer -buffer_cell $cell -net $root -location $location \
+                -buffer_name ${clock}_delay -net_name ${clock}_delayed]
+            if {$estimate} {
+                detailed_placement
+                estimate_parasitics -placement
+            }
+            set after [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $clock slow]}]
+            if {$after < -$margin} {
+                remove_delay_cell [$block findInst [get_full_name $inserted]]
+                if {$estimate} {
+                    estimate_parasitics -placement
+                }
+                break
+            }
+            set_dont_touch $inserted
+            set gap $after
+            incr count
+        }
+    }
+    puts [format "clock balance: %s arrives %.3f ns before clk behind %d delay cells" $clock $gap $count]
+    return $count
+}

@@ -2,6 +2,11 @@
 
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
+# Technology and cell LEF of the flow platform, which the sign-off reads too.
+# The kit's own technology LEF names its generated vias differently
+# (viaTop1Array), so a DEF made with it can't be read there.
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
 # Each stage depends on a stamp that holds the checksums of its inputs. The stamp
 # is rewritten only when a checksum changes, so a stage is redone when the content
 # of an input changes, never for a newer date alone.
@@ -70,7 +75,7 @@ $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/10_global_route,$(BUILD)/$(1)
 $(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/stamps/10_global_route
 	$$(call layout_stage,$(1),10_global_route)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/11_detail_route,$(BUILD)/$(1)/10_global_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/11_detail_route.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/11_detail_route,$(BUILD)/$(1)/10_global_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/11_detail_route.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl flow/common/sram_hold.tcl))
 $(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/stamps/11_detail_route
 	$$(call layout_stage,$(1),11_detail_route)
 
@@ -89,11 +94,14 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
 # Abstract views from the routed level, or from an earlier stage named on the command line
 # (make LEVEL_VIEWS_STAGE=9_cts LEVEL-views), each corner in a session of its own
 $(1)_VIEWS_STAGE ?= 11_detail_route
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/views,$(BUILD)/$(1)/$$($(1)_VIEWS_STAGE).odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/views.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/views,$(BUILD)/$(1)/$$($(1)_VIEWS_STAGE).odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/views.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl))
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/views
 	VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_CORNER= $$(call layout_stage,$(1),views,views_lef)
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
 	VIEWS_STAGE=$$($(1)_VIEWS_STAGE) VIEWS_CORNER=$$* $$(call layout_stage,$(1),views,views_$$*)
+# The same session writes the mean register latency of its corner
+$(BUILD)/$(1)/$(1)_%.latency: $(BUILD)/$(1)/$(1)_%.lib
+	test -s $$@
 
 # Hand-off views of the level: GDS, LEF, Liberty per corner, netlist, SPEF per corner
 # and the constraints of each mode, with their checksums

@@ -42,6 +42,11 @@ set rc_scale {}
 set routed_margins {}
 set port_buffers 0
 set async_inputs {}
+set hold_margin 0.0
+set leaf_margin {}
+set sram_hold_cell {}
+set balanced_clocks {}
+set limit_repair_rounds 3
 source flow/$level/settings.tcl
 
 proc sram_lef {name} {

@@ -35,6 +35,15 @@ proc detach_sram_clocks {pins} {
     puts "sram clock: [llength $pins] SRAM clock pins taken off the clock net"
 }
 
+# Row height a step away from an SRAM's pin edge, into the channel that the
+# pins face: above a macro mirrored about the x-axis, below an upright one
+proc in_front_of_pins {sram y step} {
+    if {[$sram getOrient] eq "MX"} {
+        return [expr {$y + $step}]
+    }
+    return [expr {$y - $step}]
+}
+
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -73,8 +82,6 @@ proc feed_sram_clocks {pins advance buffer_master} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
     # Measure the registers' mean clock arrival
     estimate_parasitics -placement
@@ -125,9 +132,12 @@ proc feed_sram_clocks {pins advance buffer_master} {
         }
 
         # Place the buffer in the rows just past the halo, in front of the pins
-        set step [expr {round(($::sram_halo + 2.0) * $dbu)}]
-        set y [expr {$y < $middle_y ? $y + $step : $y - $step}]
         set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] sram_clock_buffer_$index]
+        set step [expr {round(($::sram_halo + 2.0) * $dbu)}]
+        if {[$inst getOrient] ne "MX"} {
+            set step [expr {$step + [[$buffer getMaster] getHeight]}]
+        }
+        set y [in_front_of_pins $inst $y $step]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block sram_clock_$index]

@@ -36,7 +36,7 @@ proc pad_sram_inputs {margin cell rounds {estimate 1}} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             set step [expr {$::sram_halo + 2.0 + 4.0 * $round}]
-            set y [expr {[$sram getOrient] eq "MX" ? $y + $step : $y - $step}]
+            set y [in_front_of_pins $sram $y $step]
             set name [$sram getName]/[[$iterm getMTerm] getName]
             set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [list $name] -location [list $x $y] \
                 -buffer_name sram_hold -net_name sram_hold]

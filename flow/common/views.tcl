@@ -46,3 +46,13 @@ if {[string match *detail_route $stage] || $stage eq "final"} {
 }
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 puts "views: wrote $build_dir/${level}_$corner.lib"
+
+# Write the mean latency from the clock pin to the registers. The view gives
+# the latest register's as its clock tree path, and the top balances the
+# partition to this mean instead.
+source flow/common/clock_balance.tcl
+set latency [mean_clock_arrival clk]
+set channel [open $build_dir/${level}_$corner.latency w]
+puts $channel [format "clk %.4f" $latency]
+close $channel
+puts [format "views: mean register latency %.3f ns at the %s corner" $latency $corner]

@@ -10,11 +10,7 @@ pur_group_SDC_FILES := constraints/pur_group.flow.sdc constraints/pur_group.func
 pur_group_SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIBS)/sg13g2_sram/lib/$(pur_group_SRAM)_slow_1p08V_125C.lib
 
-# The technology and cell LEF are the flow platform's, which the sign-off reads too.
-# The kit's own technology LEF names its generated vias differently (viaTop1Array),
-# so a DEF made with it can't be read there.
-pur_group_SYNTH_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(KIT_LIBS)/sg13g2_sram/lef/$(pur_group_SRAM).lef
+pur_group_SYNTH_LEFS := $(PLATFORM_LEFS) $(KIT_LIBS)/sg13g2_sram/lef/$(pur_group_SRAM).lef
 pur_group_LEFS := $(filter-out %tech.lef,$(pur_group_SYNTH_LEFS))
 pur_group_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_sram/gds/$(pur_group_SRAM).gds
 

@@ -17,51 +17,15 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 feed_sram_clocks $early_pins $sram_clock_advance $sram_clock_buffer
 
-# Move each early clock buffer into the channel in front of its SRAM's pins.
-# The shared feed sides the buffers by the core's middle line, which puts the
-# buffer of an upper macro in a pair inside that macro.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach buffer [$block getInsts] {
-    if {![string match sram_clock_buffer_* [$buffer getName]]} continue
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] in $srams} { set sram [$iterm getInst] }
-    }
-    set box [$sram getBBox]
-    lassign [$buffer getLocation] x y
-    set step [expr {round(($sram_halo + 2.0) * $dbu)}]
-    if {[$sram getOrient] eq "MX"} {
-        set y [expr {[$box yMax] + $step}]
-    } else {
-        set y [expr {[$box yMin] - $step - [[$buffer getMaster] getHeight]}]
-    }
-    $buffer setLocation $x $y
+# Delay aclk to the mean register arrival of clk, and each partition to the
+# top's registers. The two clocks are synchronous and every path between them
+# is a single clk cycle, but the aclk tree is far smaller, so it comes out
+# earlier by most of the clk latency.
+source flow/common/clock_balance.tcl
+foreach clock $balanced_clocks {
+    delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max
 }
-detailed_placement
-estimate_parasitics -placement
-
-# Delay the aclk tree to the mean register arrival of clk. The two clocks are
-# synchronous and every path between them is a single clk cycle, but the aclk
-# tree is far smaller, so it comes out earlier by most of the clk latency.
-set port [$block findBTerm aclk]
-set box [$port getBBox]
-set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-puts [format "cts: aclk arrives %.3f ns before clk" $gap]
-set count 0
-set step 0.0
-while {$count < $aclk_delay_cells_max && $gap > max(0.05, $step / 2)} {
-    set root [[$port getNet] getName]
-    set cell [insert_buffer -buffer_cell $aclk_delay_cell -net $root -location $location \
-        -buffer_name aclk_delay -net_name aclk_delayed]
-    set_dont_touch $cell
-    incr count
-    estimate_parasitics -placement
-    set before $gap
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-    set step [expr {$before - $gap}]
-}
-puts [format "cts: aclk arrives %.3f ns before clk behind %d delay cells" $gap $count]
+balance_blocks $clock_delay_margin $block_clock_delay_cell $block_clock_delay_cells_max
 
 # Read the constraints again, so that port budgets follow the built tree
 read_constraints
@@ -77,13 +41,7 @@ global_connect
 # capacitance at maximum RC, which put long nets over their limit once routed
 repair_design -cap_margin 20 -slew_margin 10
 
-# Pad hold at the SRAM inputs beside their pins, with a margin that covers
-# what routing takes, so that the general repair has few of them left
-source flow/pur_top/sram_hold.tcl
-pad_sram_inputs $sram_hold_margin $sram_hold_cell $sram_hold_rounds
-
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -11,14 +11,12 @@ pur_top_RTL := rtl/pur_pkg.sv $(filter-out rtl/pur_pkg.sv,$(sort rtl/pur_top.sv 
 # The partition's abstract views, which make builds first from a clean checkout
 pur_top_PARTITION_LEF := $(BUILD)/pur_group/pur_group.lef
 pur_top_PARTITION_LIB := $(BUILD)/pur_group/pur_group_slow.lib
-pur_top_PARTITION_VIEWS := $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib)
+pur_top_PARTITION_VIEWS := $(addprefix $(BUILD)/pur_group/pur_group,.lef _slow.lib _typ.lib _fast.lib _slow.latency _fast.latency)
 
 pur_top_SYNTH_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
 	$(pur_top_PARTITION_LIB)
-# The technology and cell LEF are the flow platform's, as at the partition
-pur_top_SYNTH_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef) \
+pur_top_SYNTH_LEFS := $(PLATFORM_LEFS) $(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/lef/$(sram).lef) \
 	$(pur_top_PARTITION_LEF)
 pur_top_LEFS := $(filter-out %tech.lef,$(pur_top_SYNTH_LEFS))
 pur_top_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -35,21 +33,16 @@ pur_top_VIEWS_STAGE ?= final
 
 $(eval $(call level_flow,pur_top))
 
-# Stitch the top's chains by clock, build its clock trees with aclk delayed to
-# clk, and repair the routed timing, with the level's own scripts. These replace
-# the recipes of the shared stages, so make warns of the overrides.
+# Stitch the top's chains by clock, and build its clock trees with aclk and the
+# partitions delayed to clk, with the level's own scripts. These replace the
+# recipes of the shared stages, so make warns of the overrides.
 $(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/pur_top/5_global_place.odb $(pur_top_COMMON) rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl flow/common/scan_nets.tcl))
 $(BUILD)/pur_top/6_scan_stitch.odb: $(BUILD)/pur_top/stamps/6_scan_stitch_top
 	$(call layout_stage,pur_top,../pur_top/6_scan_stitch,6_scan_stitch)
 
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/common/sram_clock.tcl flow/pur_top/sram_hold.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl))
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/common/sram_clock.tcl flow/common/clock_balance.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl))
 $(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
 	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
-
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/11_detail_route_top,$(BUILD)/pur_top/10_global_route.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/pur_top/sram_hold.tcl flow/common/sram_clock.tcl flow/pur_top/clock_balance.tcl flow/pur_top/11_detail_route.tcl))
-$(BUILD)/pur_top/11_detail_route.odb: $(BUILD)/pur_top/stamps/11_detail_route_top
-	$(call layout_stage,pur_top,../pur_top/11_detail_route,11_detail_route)
-$(BUILD)/pur_top/11_detail_route.def: $(BUILD)/pur_top/11_detail_route.odb
 
 # Pictures of the placed and the routed top, with the supply grid hidden
 $(eval $(call content_stamp,$(BUILD)/pur_top/stamps/picture_placed,$(BUILD)/pur_top/8_detail_place.def flow/pur_top/picture.tcl))

@@ -65,11 +65,10 @@ set scan_chain_max 1000
 # Clock tree and repair
 set setup_margin 0.0
 
-# Pad hold by 0.1 ns before routing, and the SRAM inputs by 0.15 ns, since
-# routing took up to 0.08 ns of hold and its repair then padded about a
-# thousand ends, many of them at forks far from the SRAM pins
-set hold_margin 0.1
-set sram_hold_margin 0.15
+# Repair hold on the routed wires alone. The placement estimate of the tree
+# put the ADC strip 0.33 ns late and the registers' mean 0.26 ns early, so
+# hold cells that it asked for were not needed once routed.
+set hold_margin {}
 
 # Corners from the clock tree on
 set late_corners {slow fast}
@@ -78,13 +77,22 @@ set tree_cluster_size 8
 set tree_max_skew 0.15
 # Aim the SRAM clocks 0.7 ns ahead of the registers, so that about 0.5 ns is
 # left once routed, since the feed came out 0.15 to 0.25 ns later there
-set sram_clock_advance 0.7
+set sram_clock_advance 1.2
 set sram_clock_buffer sg13g2_buf_4
-set aclk_delay_cell sg13g2_dlygate4sd3_1
-set leaf_margin 0.25
+
+# Bring aclk and the partitions to the registers' mean of clk, to within the
+# margin, at the tree and again on the routed wires
+set balanced_clocks {aclk}
+set clock_delay_margin 0.05
+set port_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+set port_clock_delay_cells_max 12
+set block_clock_delay_cell sg13g2_buf_4
+set block_clock_delay_cells_max 6
+set leaf_margin 0.08
 set leaf_delay_cell sg13g2_dlygate4sd1_1
-set leaf_delay_rounds 3
-set aclk_delay_cells_max 12
+set leaf_delay_rounds 4
+
+# Pad the SRAM inputs beside their pins before the general hold repair
 set sram_hold_cell sg13g2_dlygate4sd1_1
 set sram_hold_rounds 3
 
@@ -93,15 +101,9 @@ set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# The partition's abstract views, which make writes before the top starts
+# Partitions
 set blocks {pur_group}
-foreach file {pur_group.lef pur_group_slow.lib pur_group_typ.lib pur_group_fast.lib} {
-    if {![file exists build/pur_group/$file]} {
-        error "settings: no build/pur_group/$file, so the partition's views are not written yet"
-    }
-}
 
 # Routed timing with the capacitance of maximum and minimum RC, and its repair
 set rc_scale {slow 1.12 fast 0.88}
 set routed_margins {setup 0.03 hold 0.05}
-set limit_repair_rounds 3
