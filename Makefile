@@ -46,4 +46,5 @@ include scripts/flat_timing.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
 include scripts/signoff.mk
+include eco/eco.mk
 include scripts/ci.mk

@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice by reading it against the requirements. Each
-finding was shown with a
-failing case and fixed in the plan or the specification, and none eases a
-requirement. The bench runs named below are the ``+test=`` runs of the
-top-level testbench. A row whose test is not yet run or not yet passing
-is marked as open, and the README lists it.
+finding of those two reviews was shown with a failing case and fixed in
+the plan or the specification, and none eases a requirement. The late
+change had a review of its own, at the end. The bench runs named below
+are the ``+test=`` runs of the top-level testbench. A row whose test is
+not yet run or not yet passing is marked as open, and the README lists
+it.
 
 First review
 ------------
@@ -201,3 +202,93 @@ Second review
      - ``resets``: a core reset in every ``aclk`` cycle of a transfer;
        recovery and removal in the partition's sign-off; the top's
        sign-off is open
+
+Late change review
+------------------
+
+The specification of the over-range hold-off (ECO build), the ``HOLDOFF``
+row of the partition window and the over-range row of *Where requests
+meet* were read against the requirements, the frozen specification and
+the frozen partition RTL. Nothing was simulated. The fixes of T1, T2 and
+T3 are in the specification. T4 has no fix, because a disabled lane gives
+no trigger in either build, and a lane that is disabled while a neighbor's
+event claims it leaves that event committed after any later pulse too, so
+the specification names the case as its exception. A row stays open until
+its bench run passes on the ECO build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At k = 16, g = 8, ``kf`` = 2 and the reset threshold (256, rearm
+       below 192), a lane rests at 1,000 and then reads 6,000, 12,000 and
+       16383. The fast filter triggers two samples before the over-range
+       code and is not rearmed, and the hold-off start triggers again, so
+       ``TRIGGERS`` counts one pulse twice where the frozen build counts
+       it once. The specification does not say so.
+     - low
+     - Say in the hold-off subsection and at ``TRIGGERS`` that the start
+       counts as a trigger of its own, so a pulse whose leading edge
+       crossed the threshold first counts twice, and that dead time is
+       corrected from ``LIVE`` and ``REALTIME``. The extra trigger stays,
+       because the top drops a neighbor's sum that claimed the first
+       trigger only when the lane triggers again.
+     - ECO bench run ``overrange_counters`` (open): that pulse, with
+       ``TRIGGERS``, ``LIVE`` and ``ACCEPTS`` against the model
+   * - T2
+     - Over-range codes at samples s and s + 1 of an enabled lane. The
+       14'h3FFF row of *Where requests meet* makes every over-range code
+       the start of a hold-off, and a start is a trigger. The hold-off
+       subsection makes s + 1 a restart, which is not. A test written
+       from the row expects a second ``lane_trig`` at s + 1.
+     - low
+     - Reword the row: the code starts a hold-off when the lane was not
+       held at the sample before, and otherwise restarts the running
+       hold-off without a trigger.
+     - ECO bench run ``overrange_restart`` (open): codes at s and s + 1
+       give one ``lane_trig``, a code at the last held sample gives
+       none, and a code at the first sample after the hold-off gives one
+   * - T3
+     - A core reset returns ``HOLDOFF`` to 0. The front end is still over
+       range when the reset ends and comes back into range at sample
+       500, with the reset filter settings. The driver writes
+       ``HOLDOFF`` = 3000 at sample 800 and sets ``enable`` at sample
+       900. The last over-range sample took H = 0, so the lane is live
+       from sample 900 while the front end recovers until about sample
+       3500, and its pulses are committed.
+     - low
+     - Reset ``HOLDOFF`` to 4095, so that every over-range sample before
+       the first write holds the lane for the longest time. The frozen
+       build still reads 0 at word 0x03, so a read alone tells the builds
+       apart. Change the reset value in the partition window table and in
+       the ``rst_n`` row of the hold-off cases.
+     - ECO bench run ``overrange_reset`` (open): over-range codes in the
+       first samples after a core reset, with no write, hold the lane
+       for ``4095 + 2k + g`` samples, and ``HOLDOFF`` reads 4095 after
+       each reset
+   * - T4
+     - At k = 16, g = 8, offset 20 and W = 2, lane 4 (group 1) triggers
+       at t and keeps, and lane 3 (group 0) triggers at t + 1 and is
+       claimed. ``enable`` of lane 3 is cleared at t + 5 and lane 3 reads
+       16383 at t + 10. A disabled lane gives no trigger, so lane 4's
+       event is not tainted and commits ``P4 + P3`` at t + 20 with the
+       over-range sample inside ``P3``. The subsection names this case as
+       an exception, against its own rule that no result depends on an
+       over-range sample.
+     - low
+     - Make the start a trigger also in a disabled lane whose dead timer
+       runs (a trigger in the last ``2k + g - 1`` samples). Since
+       ``offset <= k + g - 1``, only such a lane can hold a claimed
+       trigger whose keeper has not reached its ``lane_peak``. This is
+       one gate in the inspector and leaves a lane that has been disabled
+       for longer unchanged. *Inspector* then needs the exception to
+       "clearing ``enable`` stops new triggers".
+     - ECO bench run ``overrange_edge`` (open): that case on lanes 3
+       and 4, and again with lane 3 enabled, where the start's trigger
+       taints lane 4's event, with no commit in either

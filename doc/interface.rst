@@ -253,9 +253,183 @@ Each lane presents its results to the top once per sample. ``lane_trig``,
 ``lane_peak``, ``lane_accept`` and ``lane_pileup`` are each high for
 exactly one core cycle per event. ``lane_trap`` holds ``P(n)`` and
 ``lane_live`` holds the lane's live state at ``n`` for the two cycles of
-sample ``n``, and a strobe for sample ``n`` comes with them. The number
-of cycles from a sample at ``adc_data`` to its lane outputs is the same in
-every lane of every partition.
+sample ``n``, and a strobe for sample ``n`` comes with them. The results
+of the sample with timestamp ``e`` are loaded into the partition's output
+registers at edge ``e + 8``, in every lane of every partition.
+
+Over-range hold-off (ECO build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection applies to the ECO build only. In the frozen build, word
+0x03 of the partition window is unused and the over-range code is a
+sample like any other. Both builds have the same ports, top registers and
+``ID``, so you can tell them apart by reading word 0x03, which reads as
+zero in the frozen build and as the reset value 4095 in the ECO build.
+
+The ADC puts out the code 16383 (14'h3FFF) when its input is over range.
+That sample and the front end's recovery after it carry no energy
+information, so the lane gives no result that depends on them and counts
+the time as dead. Each lane has its own hold-off, and its neighbors are
+not held.
+
+A sample with ``x(n) = 16383`` is an *over-range sample*. ``H`` is the
+``holdoff`` field of ``HOLDOFF``, 0 to 4095, in samples like every filter
+length. Sample ``n`` is *invalid* when the latest over-range sample ``s``
+at or before it lies at most ``H`` samples before it, with the ``H`` that
+``s`` took. Samples are counted across fills here, and a core reset
+clears this history. The lane is *held* at sample ``n`` when one of the
+samples ``n - 2k - g + 1`` to ``n`` is invalid, because ``T(n)`` depends
+on exactly these samples.
+
+One over-range sample ``s`` therefore holds the lane at samples ``s`` to
+``s + H + 2k + g - 1``, which is ``H + 2k + g`` samples, and the lane can
+be live again from sample ``s + H + 2k + g``. A further over-range sample
+during a hold-off restarts the count from itself, since the front end
+recovers from its last over-range sample. A hold-off of 0 still
+holds the lane for the ``2k + g`` samples whose trapezoid contains the
+over-range sample, so no setting lets that sample reach an event or the
+baseline. ``HOLDOFF`` resets to its largest value, 4095 samples (54.6 us
+at 75 MS/s), so that a lane is never live during a recovery before the
+register is written. Set ``H`` to the recovery time of the front end in
+samples.
+
+The hold-off counts samples, so a gap in ``adc_valid`` lengthens it in
+time. A fill neither starts nor ends it, and it runs in a disabled lane
+too, like the armed flag.
+
+An over-range sample at which the lane was not held at the sample before
+starts a hold-off. If the lane is enabled and not filling, that sample is
+a trigger, whether or not the fast filter crossed its threshold there. It
+acts as every trigger does (see `Inspector`_). It gives ``lane_trig``,
+counts in ``TRIGGERS``, ends an open event with ``lane_pileup``, opens an
+event and restarts the dead timer. The lane is held at that sample, so
+the trigger is not clean and its event ends with ``lane_pileup``. The
+trigger is needed because the top drops a neighbor's sum that has already
+claimed the lane only when the lane triggers again (see `Neighbor sums
+and vetoes`_). An over-range sample that restarts a running hold-off is
+not a trigger by itself.
+
+A pulse that crosses the fast filter's threshold before it reaches the
+over-range code therefore counts twice in ``TRIGGERS``, once for the fast
+filter's trigger and once for the start. Correct for dead time with
+``LIVE`` and ``REALTIME``, never with ``TRIGGERS``.
+
+While the lane is held:
+
+- It is not live. The lane is live at sample ``n`` when it is enabled,
+  not filling, not held, and no trigger fell in the ``2k + g - 1``
+  samples before ``n``.
+- The baseline therefore keeps the value ``B(s)`` that it had at the
+  start, and ``BASELINE_VALUE`` reads that value. Tracking resumes from
+  it at the first sample at which the lane is live and gives no trigger.
+- Both filters take every sample, over-range samples included. Their
+  arithmetic is exact, so an over-range sample leaves the fast filter
+  after ``2 kf`` samples and the trapezoid after ``2k + g`` samples, and
+  replacing it would add logic without saving an event.
+- ``lane_trap`` shows ``P(n)`` by the formula of `Trapezoid and
+  baseline`_, with the frozen baseline.
+- The fast filter's triggers are not suppressed. Each is a trigger as
+  usual and its event is not clean. A pulse in a held lane can share
+  charge with a neighbor, and its trigger lets the top drop that
+  neighbor's sum.
+- An event that is open at a held sample is vetoed, as if ``lane_veto``
+  had arrived, and ends with ``lane_pileup`` at its usual end unless a
+  trigger ends it first. In an enabled lane the start of the hold-off has
+  already ended the event that was open, so this rule matters for an
+  event left open when ``enable`` was cleared.
+
+The top needs no change, because its rules give the following outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - an event of the lane that is open at the start, before or after
+       its ``lane_peak``
+     - ends with ``lane_pileup`` together with the start's ``lane_trig``
+       (in a disabled lane at its usual end), so the top drops its
+       pending event
+   * - an event that the lane opens at a held sample
+     - is not clean, ends with ``lane_pileup`` and is dropped
+   * - a neighbor's event that claimed the lane before the start, with its
+       ``lane_peak`` at or after the start
+     - is tainted, since the claimed lane triggers again, and is dropped
+   * - a neighbor's event that claims a trigger of the lane at a held
+       sample
+     - is tainted, since the claimed lane is not live, and is dropped
+   * - a neighbor's event that the lane claims as keeper
+     - receives ``lane_veto`` as usual and is dropped
+   * - an event of the lane whose verdict came before the start
+     - keeps its verdict
+   * - a neighbor's event with its ``lane_peak`` before the start
+     - keeps its verdict, since its sum holds no invalid sample
+
+So no committed sum contains ``P(n)`` of a held sample. The exception is
+a lane whose ``enable`` is cleared while a neighbor's event claims it.
+Such a lane gives no trigger at the start, so the neighbor's event can
+still be committed, as it can in both builds after any later pulse in
+that lane.
+
+``LIVE[i]`` counts only the cycles in which ``lane_live`` is high, so the
+hold-off is dead time and you correct for it with ``LIVE`` and
+``REALTIME`` as for any other dead time.
+
+The results of the over-range sample with timestamp ``e`` are loaded into
+the partition's output registers at edge ``e + 8``, as for every sample.
+If it starts a hold-off in an enabled lane, that load has ``lane_live``
+low, ``lane_trig`` high, and ``lane_pileup`` high when an event was open.
+``lane_live`` is then low for the two cycles of every held sample. For
+an isolated over-range sample in a live lane at the normal cadence, with
+no later trigger that keeps the lane dead, it rises again at edge
+``e + 8 + 2 (H + 2k + g)``, so the hold-off takes ``2 (H + 2k + g)``
+cycles from ``LIVE``. The start's trigger reaches the neighbor-sum tree
+like every trigger, and a ``lane_veto`` that it causes arrives with the
+usual loop latency.
+
+``HOLDOFF`` (word 0x03, byte ``0x100C + 0x400 g``) is a block setting,
+because the top sends every write to words 0x00 to 0x0F to all four
+partitions and every lane has the same ADC. A write through any group's
+window is loaded into all four partitions in the same cycle, and a read
+returns the addressed group's copy with bits 31:12 zero. ``HOLDOFF``
+takes every value and starts no fill, since the filters do not use it.
+
+Each over-range sample takes the value of ``HOLDOFF`` in effect when it
+reaches the partition. That is the new value when the sample is at the
+partition's ``adc_data`` pins at least one cycle after the cycle in which
+``cfg_sel`` and ``cfg_write`` of the write are high at its pins, and the
+old value otherwise. A running hold-off keeps the length of its latest
+over-range sample, so a write during a hold-off acts from the next
+over-range sample, which restarts the count with the new length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - an over-range sample during a hold-off
+     - restarts the count from itself with the ``H`` that it takes, and
+       is not a trigger by itself
+   * - a write to ``HOLDOFF`` during a hold-off
+     - the running hold-off keeps its length until the next over-range
+       sample
+   * - a write to ``HOLDOFF`` and an over-range sample at the partition
+       pins in the same cycle
+     - the sample takes the old value
+   * - a write to ``FILTER`` or ``FAST`` during a hold-off
+     - the fill starts as usual and the baseline starts from zero, the
+       hold-off runs on, and the lane is live only when both have ended
+   * - ``enable`` set or cleared during a hold-off
+     - the hold-off runs on, and an enabled lane is live only after it
+   * - ``rst_n`` low, alone or with ``aresetn``
+     - every hold-off ends and ``HOLDOFF`` returns to its reset value
+       4095 with the rest of the core domain
+   * - ``aresetn`` low, ``rst_n`` high
+     - hold-offs run on and ``HOLDOFF`` keeps its value, except that a
+       write which had reached the core domain takes effect although its
+       response is lost, so read the register back
+
+The minimum lengths of both resets are the same as in the frozen build.
 
 Neighbor sums and vetoes
 ------------------------
@@ -504,6 +678,11 @@ Words 0x10 and up belong to the group. The word index ``w`` is at byte
      - RW, block
      - 4
      - 3:0 ``bl_shift``
+   * - 0x03
+     - ``HOLDOFF``
+     - RW, block
+     - 4095
+     - 11:0 ``holdoff``, in samples, ECO build only (see `Over-range hold-off (ECO build)`_)
    * - 0x10 + l
      - ``THRESHOLD[l]``
      - RW
@@ -573,7 +752,9 @@ Where requests meet
    * - ``adc_valid`` in two adjacent cycles
      - the second is ignored (see `Sample cadence`_)
    * - the over-range code 14'h3FFF
-     - a sample like any other
+     - a sample like any other in the frozen build, and in the ECO build
+       the start of a hold-off, or the restart of a running one, which is
+       no trigger (see `Over-range hold-off (ECO build)`_)
    * - an AXI read and write in the same cycle
      - the write first
    * - a write to a block setting through two groups' windows
