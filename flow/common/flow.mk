@@ -124,6 +124,12 @@ $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/stamps/picture
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/8_detail_place.def PICTURE=$$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 
+# Picture of the routed level, with the supply grid hidden
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture_routed,$(BUILD)/$(1)/final.def flow/common/routed_picture.tcl))
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/stamps/picture_routed
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ PICTURE_RESOLUTION=$$($(1)_PICTURE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/routed_picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-repair $(1)-place \
 	$(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-handoff $(1)-picture $(1)-runtimes
 $(1)-synth: $(BUILD)/$(1)/1_synth.v

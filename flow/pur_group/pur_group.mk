@@ -17,5 +17,6 @@ pur_group_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_L
 # Abstract views from the final layout
 pur_group_VIEWS_STAGE ?= final
 
+pur_group_PICTURE_RESOLUTION := 1.0
 $(eval $(call level_flow,pur_group))
 $(eval $(call level_checks,pur_group))

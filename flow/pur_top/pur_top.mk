@@ -31,6 +31,7 @@ pur_top_SDC_FILES := constraints/pur_top.flow.sdc constraints/pur_top.func.sdc c
 # Views from the final layout
 pur_top_VIEWS_STAGE ?= final
 
+pur_top_PICTURE_RESOLUTION := 1.5
 $(eval $(call level_flow,pur_top))
 
 # Stitch the top's chains by clock, and build its clock trees with aclk and the
@@ -45,25 +46,20 @@ $(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
 	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
 
 # Pictures of the placed and the routed top, with the supply grid hidden
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/picture_placed,$(BUILD)/pur_top/8_detail_place.def flow/pur_top/picture.tcl))
+$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/picture_placed,$(BUILD)/pur_top/8_detail_place.def flow/common/routed_picture.tcl))
 $(BUILD)/pur_top/pur_top_placed.png: $(BUILD)/pur_top/stamps/picture_placed
-	LEVEL=pur_top BUILD_DIR=$(BUILD)/pur_top PICTURE_DEF=$(BUILD)/pur_top/8_detail_place.def PICTURE=$@ \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/pur_top/picture.tcl > $(BUILD)/pur_top/logs/picture.log 2>&1
-
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/picture_routed,$(BUILD)/pur_top/11_detail_route.def flow/pur_top/picture.tcl))
-$(BUILD)/pur_top/pur_top_routed.png: $(BUILD)/pur_top/stamps/picture_routed
-	LEVEL=pur_top BUILD_DIR=$(BUILD)/pur_top PICTURE_DEF=$(BUILD)/pur_top/11_detail_route.def PICTURE=$@ \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/pur_top/picture.tcl > $(BUILD)/pur_top/logs/picture_routed.log 2>&1
+	LEVEL=pur_top BUILD_DIR=$(BUILD)/pur_top PICTURE_DEF=$(BUILD)/pur_top/8_detail_place.def PICTURE=$@ PICTURE_RESOLUTION=1.5 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/routed_picture.tcl > $(BUILD)/pur_top/logs/picture.log 2>&1
 
 .PHONY: pur_top-pictures
 pur_top-pictures: $(BUILD)/pur_top/pur_top_placed.png $(BUILD)/pur_top/pur_top_routed.png
-
 
 # Equivalence and the flow check, with both clocks
 pur_top_CLOCKS := clk aclk
 $(eval $(call level_checks,pur_top))
 
-# Picture for the README, reduced to 800 pixels wide and committed
-.PHONY: readme-picture
-readme-picture: $(BUILD)/pur_top/pur_top_routed.png
-	convert $< -resize 800x doc/pur_top_routed.png
+# Pictures for the README, reduced to 800 pixels wide and committed
+.PHONY: readme-pictures
+readme-pictures: $(BUILD)/pur_top/pur_top_routed.png $(BUILD)/pur_group/pur_group_routed.png
+	convert $(BUILD)/pur_top/pur_top_routed.png -resize 800x doc/pur_top_routed.png
+	convert $(BUILD)/pur_group/pur_group_routed.png -resize 800x doc/pur_group_routed.png

@@ -1,4 +1,4 @@
-# Top layout picture
+# Routed layout picture
 
 source flow/common/init.tcl
 
@@ -11,5 +11,5 @@ foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 {Insta
     lappend options -display_option [list $control false]
 }
 
-save_image -resolution 1.5 {*}$options $::env(PICTURE)
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"
