@@ -1,5 +1,5 @@
 # pur_top sign-off configuration
-include = "signoff/pur_top.limits.toml"
+include = ["signoff/pur_top.limits.toml", "signoff/pur_top_feed.toml"]
 design = "designs/pur_top.json"
 related_clocks = [["clk", "aclk"]]
 
