@@ -6,12 +6,13 @@ PNR_RUN := laypnr -no_splash -threads $(FLOW_THREADS) -exit
 PNR_HOOKS := tools/hooks
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr -version 2>&1)
 
-# $(call synthesis,LEVEL): netlist build/LEVEL/1_synth.v, reports and stages in build/LEVEL/synth
+# $(call synthesis,LEVEL[,BUILD_NAME]): netlist build/BUILD_NAME/1_synth.v, reports and
+# stages in build/BUILD_NAME/synth, from the files and settings of BUILD_NAME (LEVEL by default)
 define synthesis
-SYNTH_TOP=$(1) SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_TOP=$(1) SYNTH_FILES="$($(or $(2),$(1))_RTL)" SYNTH_SDC=$($(1)_FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$($(1)_SYNTH_LIBS)" SYNTH_LEFS="$($(1)_SYNTH_LEFS)" SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v \
-	scripts/run_step.sh $(BUILD)/$(1) 1_synth gatesyn $(SYNTH_SCRIPT)
+	SYNTH_OUT=$(BUILD)/$(or $(2),$(1))/synth SYNTH_NETLIST=$(BUILD)/$(or $(2),$(1))/1_synth.v \
+	scripts/run_step.sh $(BUILD)/$(or $(2),$(1)) 1_synth gatesyn $(SYNTH_SCRIPT)
 endef
 
 # $(call equivalence,LEVEL[,NETLIST,FOLDER,PORTS,HELD]): a netlist (the synthesized one by
