@@ -1,0 +1,109 @@
+# Late change on the frozen routed partition
+
+source flow/common/init.tcl
+
+read_lefs
+set ::clock_tree_built 1
+read_views $late_corners
+read_db $::env(ECO_FROZEN)
+set_wire_values
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+set figures [open $build_dir/reports/eco_figures.txt w]
+set eco_repair_rounds 4
+
+source eco/changes.tcl
+
+# Time the frozen layout on its extracted wires
+extract_corners frozen
+slacks frozen
+
+note_layout
+
+# Take the patched netlist in, in scan form, keeping what still serves
+remove_fillers
+global_route -start_incremental
+if {![info exists ::env(FLOW_HOOKS)] || ![file exists $::env(FLOW_HOOKS)/eco_netlist.tcl]} {
+    error "eco: no hook eco_netlist, which takes a netlist onto the routed layout"
+}
+hook eco_netlist
+figure nets_with_other_pins $::eco_nets_changed
+
+# Place only the new and resized cells, with every other cell locked
+place_changed_cells
+
+# Hang each new flop's reset on the reset net of the nearest frozen flop that
+# has the same source. The patched netlist joined them to the trunk of the
+# reset tree, whose repair then lengthened the frozen flops' recovery paths.
+source flow/common/scan_nets.tcl
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set frozen_flops {}
+set new_flops {}
+foreach inst [all_flops] {
+    if {[dict exists $before [$inst getName]]} {
+        lappend frozen_flops [list $inst [tree_root [[$inst findITerm RESET_B] getNet]] {*}[$inst getLocation]]
+    } else {
+        lappend new_flops $inst
+    }
+}
+set moved_resets 0
+foreach inst $new_flops {
+    set pin [$inst findITerm RESET_B]
+    set old_net [$pin getNet]
+    set root [tree_root $old_net]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach entry $frozen_flops {
+        lassign $entry other other_root other_x other_y
+        if {$other_root ne $root} continue
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
+    }
+    if {$best eq ""} continue
+    set target [[[lindex $best 0] findITerm RESET_B] getNet]
+    if {$target eq $old_net} continue
+    $pin disconnect
+    $pin connect $target
+    sweep_net $old_net
+    incr moved_resets
+}
+figure resets_moved_to_leaves $moved_resets
+
+# Take the wires off every net of a new, resized or moved cell, route them
+# again, and repair the routed layout on its extracted wires, a round at a time
+# until timing is met
+set touched [unroute_changed_cells]
+figure nets_unrouted_for_the_change $touched
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+extract_corners eco_routed
+slacks routed
+
+repair_rounds $eco_repair_rounds
+
+repair_eco_antennas
+
+# Fill, save, and count what moved
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+count_changes
+
+save_stage final 1
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+extract_corners final
+slacks final
+report_stage eco_final
+close $figures

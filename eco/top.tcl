@@ -1,0 +1,69 @@
+# Late change at the top: the frozen routed top with the patched partition
+
+source flow/common/init.tcl
+
+# Take the partition's views from the late change's build
+proc block_lib {name corner} {
+    return $::env(ECO_BLOCK_DIR)/${name}_$corner.lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach name $srams { read_lef [sram_lef $name] }
+foreach name $blocks { read_lef $::env(ECO_BLOCK_DIR)/$name.lef }
+
+set ::clock_tree_built 1
+read_views $late_corners
+read_db $::env(ECO_FROZEN)
+set_wire_values
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+set figures [open $build_dir/reports/eco_figures.txt w]
+set eco_repair_rounds 4
+
+source eco/changes.tcl
+
+# Time the frozen top on its extracted wires with the patched partition
+extract_corners frozen
+slacks frozen
+note_layout
+
+# Bring the partitions back to the top's registers where the change moved
+# their latency, then repair the boundary on the routed wires
+remove_fillers
+global_route -start_incremental
+source flow/common/clock_balance.tcl
+proc block_latency {name corner} {
+    set channel [open $::env(ECO_BLOCK_DIR)/${name}_$corner.latency]
+    set text [read $channel]
+    close $channel
+    if {![regexp {^clk ([0-9.]+)\s*$} $text -> latency]} {
+        error "eco: $::env(ECO_BLOCK_DIR)/${name}_$corner.latency holds no latency"
+    }
+    return $latency
+}
+figure partition_delay_cells [balance_blocks $clock_delay_margin $block_clock_delay_cell $block_clock_delay_cells_max 0]
+set touched [unroute_changed_cells]
+global_route -end_incremental
+if {$touched > 0} {
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+    extract_corners eco_routed
+}
+slacks balanced
+repair_rounds $eco_repair_rounds
+repair_eco_antennas
+
+# Fill, save, and count what moved
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+count_changes
+
+save_stage final 1
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+extract_corners final
+slacks final
+report_stage eco_final
+close $figures
