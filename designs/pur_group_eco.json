@@ -62,13 +62,15 @@
       "+test=isolated",
       "+test=shared",
       "+test=pileup",
+      "+test=filters",
       "+test=order",
       "+test=order +seed=2",
       "+test=counters",
       "+test=spectrum",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=workload"
+      "+test=workload",
+      "+test=overrange_counters,overrange_restart,overrange_reset,overrange_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -138,7 +138,8 @@ First review
        1.03 ns at the slow corner, on about 1,250 pins.
      - medium
      - SRAM clocks are as early as the tree allows, and hold delay cells
-       beside the pins make up the rest.
+       beside the pins make up the rest. At the top the tree allows
+       1.2 ns, which covers the hold without delay cells.
      - the sign-off slack check, hold at the slow and fast corners, at
        both levels (runs records *Partition sign-off* and *Top sign-off*)
 
@@ -200,8 +201,8 @@ Second review
        release are launched by a clock edge and timed, and no flip-flop is
        cleared by the other domain's reset.
      - ``resets``: a core reset in every ``aclk`` cycle of a transfer;
-       recovery and removal in the partition's sign-off; the top's
-       sign-off is open
+       recovery and removal in the sign-off of both levels (runs records
+       *Top sign-off* and *Closure*)
 
 Late change review
 ------------------
@@ -213,8 +214,10 @@ the frozen partition RTL. Nothing was simulated. The fixes of T1, T2 and
 T3 are in the specification. T4 has no fix, because a disabled lane gives
 no trigger in either build, and a lane that is disabled while a neighbor's
 event claims it leaves that event committed after any later pulse too, so
-the specification names the case as its exception. A row stays open until
-its bench run passes on the ECO build.
+the specification names the case as its exception. The four cases run as
+the parts of one ECO bench run,
+``+test=overrange_counters,overrange_restart,overrange_reset,overrange_edge``,
+which passes at both levels on the ECO build.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +242,7 @@ its bench run passes on the ECO build.
        corrected from ``LIVE`` and ``REALTIME``. The extra trigger stays,
        because the top drops a neighbor's sum that claimed the first
        trigger only when the lane triggers again.
-     - ECO bench run ``overrange_counters`` (open): that pulse, with
+     - ECO bench run part ``overrange_counters``: that pulse, with
        ``TRIGGERS``, ``LIVE`` and ``ACCEPTS`` against the model
    * - T2
      - Over-range codes at samples s and s + 1 of an enabled lane. The
@@ -251,9 +254,11 @@ its bench run passes on the ECO build.
      - Reword the row: the code starts a hold-off when the lane was not
        held at the sample before, and otherwise restarts the running
        hold-off without a trigger.
-     - ECO bench run ``overrange_restart`` (open): codes at s and s + 1
-       give one ``lane_trig``, a code at the last held sample gives
-       none, and a code at the first sample after the hold-off gives one
+     - ECO bench run ``overrange_counters,overrange_restart,...``, part
+       ``overrange_restart``: codes at s and s + 1 give one ``lane_trig``,
+       codes at the last held sample and at the first sample after it
+       restart without one, since the sample before each was held, and a
+       code one sample later gives one
    * - T3
      - A core reset returns ``HOLDOFF`` to 0. The front end is still over
        range when the reset ends and comes back into range at sample
@@ -268,7 +273,7 @@ its bench run passes on the ECO build.
        build still reads 0 at word 0x03, so a read alone tells the builds
        apart. Change the reset value in the partition window table and in
        the ``rst_n`` row of the hold-off cases.
-     - ECO bench run ``overrange_reset`` (open): over-range codes in the
+     - ECO bench run part ``overrange_reset``: over-range codes in the
        first samples after a core reset, with no write, hold the lane
        for ``4095 + 2k + g`` samples, and ``HOLDOFF`` reads 4095 after
        each reset
@@ -282,13 +287,13 @@ its bench run passes on the ECO build.
        an exception, against its own rule that no result depends on an
        over-range sample.
      - low
-     - Make the start a trigger also in a disabled lane whose dead timer
-       runs (a trigger in the last ``2k + g - 1`` samples). Since
-       ``offset <= k + g - 1``, only such a lane can hold a claimed
-       trigger whose keeper has not reached its ``lane_peak``. This is
-       one gate in the inspector and leaves a lane that has been disabled
-       for longer unchanged. *Inspector* then needs the exception to
-       "clearing ``enable`` stops new triggers".
-     - ECO bench run ``overrange_edge`` (open): that case on lanes 3
-       and 4, and again with lane 3 enabled, where the start's trigger
-       taints lane 4's event, with no commit in either
+     - None. The review proposed making the start a trigger in a
+       disabled lane whose dead timer runs, one gate in the inspector,
+       but that breaks the rule that clearing ``enable`` stops new
+       triggers, and the frozen build leaves the same event committed
+       after any later pulse in a disabled lane. The specification names
+       the case as its exception.
+     - ECO bench run part ``overrange_edge``: the case on lanes 3 and 4
+       and on lanes 11 and 12, where the keeper commits its sum as the
+       exception says, and again with the claimed lane enabled, where
+       the start's trigger taints the keeper's event and nothing commits

@@ -418,7 +418,9 @@ over-range sample, which restarts the count with the new length.
      - the sample takes the old value
    * - a write to ``FILTER`` or ``FAST`` during a hold-off
      - the fill starts as usual and the baseline starts from zero, the
-       hold-off runs on, and the lane is live only when both have ended
+       hold-off runs on, and the lane is live only when both have ended.
+       Whether sample ``n`` is held is judged with the ``k`` and ``g`` in
+       effect at ``n``
    * - ``enable`` set or cleared during a hold-off
      - the hold-off runs on, and an enabled lane is live only after it
    * - ``rst_n`` low, alone or with ``aresetn``
