@@ -3,9 +3,9 @@
 CI_DIR := $(BUILD)/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-flow ci-checks ci-equiv ci-early
+.PHONY: ci ci-function ci-flow ci-checks ci-equiv ci-early ci-eco
 
-ci: ci-function ci-flow ci-checks ci-equiv ci-early
+ci: ci-function ci-flow ci-checks ci-equiv ci-early ci-eco
 	@echo "ci: every step passed"
 
 # Sign-off's lock, design, bench, coverage and mutant checks at both levels
@@ -42,3 +42,13 @@ ci-equiv: ci-flow
 ci-early: ci-flow
 	signoff run signoff/pur_group.toml --early $(BUILD)/pur_group/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_group-early
 	signoff run signoff/pur_top.toml --early $(BUILD)/pur_top/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_top-early
+
+# The late change: sign-off's function checks on the patched sources, its
+# layout stage at both levels to GDS, and the partition's frozen comparison
+ci-eco: ci-flow
+	$(MAKE) eco-src
+	signoff run signoff/pur_group_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-function
+	signoff run signoff/pur_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_top_eco-function
+	$(MAKE) eco
+	signoff run signoff/pur_group_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-frozen
+	signoff run signoff/pur_top_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_top_eco-frozen
