@@ -69,9 +69,19 @@ of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).
 Power
 -----
 
-The block's supply pins are TopMetal2 straps. The static IR drop inside
-the block is held to 1.5% of the supply, half the 3% budget, and the
-chip's grid must keep its own drop to the pins within the other 1.5%.
+The block's supply pins are its TopMetal2 straps, 34 for ``VDD`` and 34
+for ``VSS``, 5 um wide at a pitch of 60.48 um, running the full width of
+the die from west to east. Connect the chip's supply ring to both ends of
+every strap, at the west and the east edge, on TopMetal2 (or from
+TopMetal2 of the ring through the strap ends). The sign-off judges the
+static drop with the supplies fed at exactly these 136 points, 2.5 um
+inside each strap end (``signoff/pur_top_feed.toml``), and the partitions
+with their supplies fed over their TopMetal1 pins, which the top's
+TopMetal2 straps join at every crossing.
+
+The static drop inside the block is held to 1.5% of the supply at each
+level, 3% in all, and the chip's grid must keep its own drop to the strap
+ends within what is left of the chip's budget.
 
 Test
 ----

@@ -82,6 +82,31 @@ The SDC creates both clocks on their ports with a common waveform origin
 and no clock groups, and sign-off is told that they are related. There is
 no multicycle path. The partitions use ``clk`` only.
 
+The port budgets of both levels count from the mean clock arrival at
+their own registers (see `Partition port budgets`_), so they add up to the
+period only while a partition's registers and the top's see ``clk`` at the
+same mean. An offset between the two means moves that much time from one
+side of every boundary path to the other. The sign-off lets a register on
+a port path stand up to 0.5 ns from its own level's mean in a level with
+macros, and each level keeps its own port registers within 0.3 ns of it,
+the allowance of a level without macros. A port register of one level
+that is 0.3 ns off its own mean stays within 0.5 ns of the other level's
+mean while the two means lie at most 0.2 ns apart. The same bound holds
+for the ``aclk`` registers against the ``clk`` mean, because every
+configuration access crosses between the two domains on single-cycle
+paths, and for the ADC strip, whose registers feed the partitions' ADC
+port registers. ``make targets`` fails when any of these means lies more
+than 0.2 ns from the top's ``clk`` register mean at the slow or the fast
+corner.
+
+The top's tree takes a partition's latency from its timing view, whose
+clock tree path is the latest register's, so it would feed the partition
+early. The partition's views session therefore also writes the mean
+latency from its clock pin to its registers, and the top delays each
+partition's clock pin until that mean meets its own registers' mean, at
+the tree and again on the routed wires. ``aclk`` is delayed at its port
+the same way.
+
 The lane registers that change once per sample are clocked through
 ``pur_clock_gate`` with the sample strobe as enable, so they see a 75 MHz
 gated clock. They are still timed at the full period. The four lane
@@ -251,13 +276,16 @@ output is therefore captured by a flip-flop with no logic in between.
 The input hold time is about 0.85 ns on the address and 1.03 ns on data
 and bit mask at the slow corner (0.34 and 0.40 ns at the fast corner).
 The SRAM clock pins are driven from an earlier branch of the clock tree
-than the registers, as early as the tree allows (about 0.5 ns inside a
-partition at the slow corner). That adds the advance to the read path's
-margin, and a data pin driven by a flip-flop beside the macro then sees
+than the registers, which adds the advance to the read path's margin and
+to the data-in hold. Inside a partition the tree allows about 0.5 ns at
+the slow corner, so a data pin driven by a flip-flop beside the macro sees
 its data about 0.5 + 0.3 = 0.8 ns after the macro's edge, 0.28 ns short of
-the 1.03 ns hold time plus the 0.05 ns uncertainty. Delay cells placed
-beside the SRAM inputs make up that difference, at the top in the pair
-channels.
+the 1.03 ns hold time plus the 0.05 ns uncertainty, and delay cells placed
+beside the SRAM inputs make up the difference. The top's tree is deeper,
+so its SRAMs are fed 1.2 ns ahead of the registers' mean at the slow
+corner (0.5 ns at the fast corner). That covers data-in hold at both
+corners with the flip-flops' own clock-to-output, so the top's SRAM
+inputs need no delay cells and its pair channels hold none.
 
 Floorplan
 ---------
@@ -328,6 +356,13 @@ Timing budgets
      - 10 ns input and output delay
    * - uncertainty
      - setup 0.2 ns on ``clk``, 0.4 ns on ``aclk``, hold 0.05 ns, OCV 5%
+
+Every step times with the kit's current cell Liberty, release 0.1.4:
+synthesis, the layout, the partition's timing views, flat timing and the
+sign-off. The flow platform's older copy, release 0.1.3, reads the
+partition's worst path 0.22 ns faster, so the current release is the one
+that binds, and it is the kit's own. Both must leave setup and hold
+non-negative (runs record *Closure*).
 
 Partition port budgets
 ----------------------
@@ -433,6 +468,33 @@ measured on the layouts of that commit by the run named (runs record
    * - channels between partitions
      - 10.08 um, all three
      - ``make targets``
+
+The requirements estimated about 128,000 cells and 24 SRAMs as placed,
+25,000 cells in each partition and 28,000 in the top. The placed counts
+of the frozen build are below, standard cells without fill (the kit has
+no tap cell), antenna diodes included. The partition is 42% below its
+estimate and the top nearly twice its own, for the reasons above, and
+the block as a whole is 13% below the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells placed
+     - SRAMs
+     - Estimate
+   * - ``pur_group``, one copy
+     - 14,440
+     - 4
+     - 25,000
+   * - ``pur_top``, its own cells
+     - 53,855
+     - 8
+     - 28,000
+   * - the whole block, four partitions and the top
+     - 111,615
+     - 24
+     - 128,000
 
 The late change
 ---------------
