@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 file mkdir $build_dir/reports
 set figures [open $build_dir/reports/eco_figures.txt w]
 set eco_repair_rounds 4
+set max_fanout 8
+set leaf_copy_buffer sg13g2_buf_4
 
 source eco/changes.tcl
 
@@ -80,6 +82,65 @@ foreach inst $new_flops {
     incr moved_resets
 }
 figure resets_moved_to_leaves $moved_resets
+
+# Give the new flops leaf buffers of their own where the patched netlist put
+# them on a net of the tree beyond the fanout limit: a copy of the net's
+# buffer, fed from the same net, for every eight of them. A feed that the
+# copies take over the limit is split the same way in turn.
+set db [ord::get_db]
+set leaf_copies 0
+set copies {}
+set waiting [lmap net [$block getNets] { if {[$net getSigType] ne "CLOCK"} continue; set net }]
+while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    set driver ""
+    set added_pins {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr loads
+        if {![dict exists $before [[$iterm getInst] getName]]} { lappend added_pins $iterm }
+    }
+    if {$loads <= $max_fanout || ![llength $added_pins] || $driver eq ""} continue
+    set master [$driver getMaster]
+    if {[regexp {^sg13g2_buf_\d+$} [$master getName]]} {
+        set feed [[$driver findITerm A] getNet]
+    } else {
+        set feed $net
+        set master [$db findMaster $leaf_copy_buffer]
+    }
+    for {set first 0} {$first < [llength $added_pins]} {incr first $max_fanout} {
+        set group [lrange $added_pins $first [expr {$first + $max_fanout - 1}]]
+        incr leaf_copies
+        set copy [odb::dbInst_create $block $master eco_clock_leaf_$leaf_copies]
+        set copy_net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm X] connect $copy_net
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x / [llength $group]}]
+            set y [expr {$y + $load_y / [llength $group]}]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        lappend copies [$copy getName]
+    }
+    lappend waiting $feed
+}
+foreach name $copies {
+    set_dont_touch [get_cells $name]
+}
+figure clock_leaf_copies $leaf_copies
+place_changed_cells
 
 # Take the wires off every net of a new, resized or moved cell, route them
 # again, and repair the routed layout on its extracted wires, a round at a time
