@@ -45,6 +45,7 @@ include tools/targets.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
+include scripts/handoff.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include scripts/ci.mk

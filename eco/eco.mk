@@ -93,3 +93,12 @@ eco: pur_group_eco-gds pur_group_eco-views pur_top_eco-gds
 eco-frozen: $(pur_group_eco_DIR)/final.odb scripts/frozen_except.py
 	$(PYTHON) scripts/frozen_except.py $(pur_group_eco_DIR)/reports/eco_placement_changes.txt \
 	--start $(BUILD)/pur_group/final.def --out signoff/pur_group_eco_frozen.toml
+
+# Abstract views of the top of the change, each corner in a session of its own
+$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/views,$(pur_top_eco_DIR)/final.odb $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top_views.tcl))
+$(pur_top_eco_DIR)/pur_top.lef: $(pur_top_eco_DIR)/stamps/views
+	VIEWS_CORNER= ECO_BLOCK_DIR=$(pur_group_eco_DIR) $(call ECO_STEP,pur_top,pur_top_eco) \
+	scripts/run_step.sh $(pur_top_eco_DIR) views_lef $(PNR_RUN) eco/top_views.tcl
+$(pur_top_eco_DIR)/pur_top_%.lib: $(pur_top_eco_DIR)/stamps/views
+	VIEWS_CORNER=$* ECO_BLOCK_DIR=$(pur_group_eco_DIR) $(call ECO_STEP,pur_top,pur_top_eco) \
+	scripts/run_step.sh $(pur_top_eco_DIR) views_$* $(PNR_RUN) eco/top_views.tcl

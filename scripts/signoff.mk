@@ -6,20 +6,21 @@ SIGNOFF_CORES ?= 4
 OWN_CHECKS := flat-timing scan-shift reset-x targets
 
 .PHONY: handoff signoff
-handoff: pur_group-handoff pur_top-handoff
+handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-handoff
 
-# Build both levels to GDS and their hand-off views, sign off the partition
-# before the top, and run the own checks. Every step runs, and the target
-# fails at the end if one did. Only SIGNOFF PASS at both levels signs off.
+# Build both levels of both builds to GDS and their hand-off views, sign off
+# each partition before its top, and run the own checks. Every step runs, and
+# the target fails at the end if one did. Only SIGNOFF PASS at every level
+# signs off.
 signoff: handoff
 	failed=""; \
-	for level in pur_group pur_top; do \
+	for level in pur_group pur_top pur_group_eco pur_top_eco; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in pur_group pur_top; do \
+	for level in pur_group pur_top pur_group_eco pur_top_eco; do \
 	    echo "signoff: $$level $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	        $(BUILD)/signoff/$$level/report.json 2>/dev/null || echo 'no report')"; \
 	done; \

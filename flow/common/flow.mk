@@ -103,21 +103,6 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
 $(BUILD)/$(1)/$(1)_%.latency: $(BUILD)/$(1)/$(1)_%.lib
 	test -s $$@
 
-# Hand-off views of the level: GDS, LEF, Liberty per corner, netlist, SPEF per corner
-# and the constraints of each mode, with their checksums
-$(1)_HANDOFF := $(BUILD)/handoff/$(1)
-$(1)-handoff: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib \
-		$(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/final.v
-	rm -rf $$($(1)_HANDOFF) && mkdir -p $$($(1)_HANDOFF)
-	cp $(BUILD)/$(1)/final.gds $$($(1)_HANDOFF)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $$($(1)_HANDOFF)/$(1).v
-	cp $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib $$($(1)_HANDOFF)/
-	cp $(BUILD)/$(1)/parasitics/final_slow.spef $$($(1)_HANDOFF)/$(1)_slow.spef
-	cp $(BUILD)/$(1)/parasitics/final_fast.spef $$($(1)_HANDOFF)/$(1)_fast.spef
-	cp $$(filter constraints/%,$$($(1)_SDC_FILES)) $$($(1)_HANDOFF)/
-	cd $$($(1)_HANDOFF) && sha256sum * > SHA256SUMS
-	@echo "handoff: $(1) views in $$($(1)_HANDOFF)"
-
 # Picture of the placed level
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture,$(BUILD)/$(1)/8_detail_place.def flow/common/picture.tcl))
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/stamps/picture
@@ -131,7 +116,7 @@ $(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/stamps/picture_routed
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/routed_picture.tcl > $(BUILD)/$(1)/logs/picture_routed.log 2>&1
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-repair $(1)-place \
-	$(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-handoff $(1)-picture $(1)-runtimes
+	$(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture $(1)-runtimes
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
