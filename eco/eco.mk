@@ -102,3 +102,12 @@ $(pur_top_eco_DIR)/pur_top.lef: $(pur_top_eco_DIR)/stamps/views
 $(pur_top_eco_DIR)/pur_top_%.lib: $(pur_top_eco_DIR)/stamps/views
 	VIEWS_CORNER=$* ECO_BLOCK_DIR=$(pur_group_eco_DIR) $(call ECO_STEP,pur_top,pur_top_eco) \
 	scripts/run_step.sh $(pur_top_eco_DIR) views_$* $(PNR_RUN) eco/top_views.tcl
+
+# The top of the change keeps the frozen top's layout to the byte, which stands
+# for its outline, pins and placement; the sign-off's frozen check refuses a
+# start equal to the final layout
+.PHONY: eco-top-unchanged test-eco-top-unchanged
+eco-top-unchanged: $(BUILD)/pur_top/final.def $(pur_top_eco_DIR)/final.def
+	scripts/same_layout.sh $^
+test-eco-top-unchanged:
+	tests/same_layout_test.sh

@@ -52,3 +52,5 @@ ci-eco: ci-flow
 	$(MAKE) eco
 	signoff run signoff/pur_group_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-frozen
 	signoff run signoff/pur_top_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_top_eco-frozen
+	$(MAKE) eco-top-unchanged
+	$(MAKE) test-eco-top-unchanged
