@@ -151,3 +151,63 @@ diagnosis.
      - 0
      - 1,013,600
      - *Top sign-off*
+   * - layout of 59ea4dc timed with the kit's Liberty 0.1.4
+     - pur_group
+     - sign-off timing group
+     - +0.101
+     - 0
+     - +0.076
+     - 0
+     - n/a
+     - n/a
+     - *Closure*
+   * - partition clock balance, hold after routing, SRAM clocks 1.2 ns ahead
+     - pur_top
+     - GDS, flow extraction
+     - +0.161
+     - 0
+     - +0.067
+     - 484
+     - 0
+     - 997,628
+     - *Closure*
+   * - soft blockage over the spectrum pair channels (dropped)
+     - pur_top
+     - global routing
+     - +0.046
+     - 0
+     - n/a
+     - 903
+     - n/a
+     - n/a
+     - *Closure*
+   * - 50% density blockage over the pair channels (dropped)
+     - pur_top
+     - global routing
+     - -3.849
+     - -203.9
+     - n/a
+     - 10,308 tracks west of the SRAMs
+     - n/a
+     - n/a
+     - *Closure*
+   * - whole sign-off of the closure layout
+     - pur_group
+     - SIGNOFF PASS
+     - +0.102
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 259,477
+     - *Closure*
+   * - late change on the frozen partition
+     - pur_group_eco
+     - GDS, flow extraction
+     - +0.033
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - n/a
+     - *Late change*

@@ -305,7 +305,50 @@ against the requirements' estimate of about 128,000 and 24. The plan's
 Clean make signoff
 ------------------
 
-Pending when this record was written.
+``make signoff SIGNOFF_CORES=8`` ran on a fresh clone of commit 5b08158
+with an empty ``build/``. It built both levels to GDS and their hand-off
+views, signed off the partition and then the top, and ran the own checks,
+in 2,170 s with exit 0. A first attempt on commit b384269 was stopped,
+because its partition run failed the check ``record``: runs/signoff.csv
+still held the partition's setup slack on the older Liberty (+0.325 ns
+against +0.102 ns). The figures were recorded from runs of the same
+layouts in the working build, and the clean run repeated.
+
+::
+
+   SIGNOFF PASS pur_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pur_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   func slow: setup +0.033 ns, TNS 0.000, hold +0.154 ns, unconstrained 0, ...: pass
+   func fast: setup +2.097 ns, TNS 0.000, hold +0.082 ns, unconstrained 0, ...: pass
+   flat timing: pass
+   scan shift: pur_group pass
+   scan shift: pur_top pass
+   reset from X: pur_group pass
+   reset from X: pur_top pass
+   targets: 26 passed, 0 failed, 40 reported without a bound
+   signoff: the command and the own checks ran clean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold
+     - Cell area
+     - Power
+     - Static drop
+   * - ``pur_group``
+     - +0.102 / +0.090 ns
+     - 259,477 um2
+     - 30.2 mW
+     - 0.063%
+   * - ``pur_top``
+     - +0.260 / +0.077 ns
+     - 997,628 um2
+     - 183.1 mW
+     - 0.259%
+
+The clean run's figures equal those of the working build, so the flow is
+deterministic at a fixed thread count.
 
 Not run or not met
 ------------------

@@ -1,0 +1,119 @@
+Late change
+===========
+
+The late change makes the ADC over-range code freeze a lane's baseline and
+veto the lane for the hold-off in the new partition register ``HOLDOFF``
+(specification, *Over-range hold-off (ECO build)*). It was specified
+first, reviewed by someone with no part in it (design review, *Late change
+review*, rows T1 to T4), then written as ``eco/rtl.patch`` by one engineer
+and as ``eco/tb.patch`` (model and bench) by another. ``make eco-src``
+applies both to a copy of the frozen sources in ``build/eco/src``; the
+frozen RTL, bench and scripts are unchanged, and ``make`` still rebuilds
+the frozen database.
+
+Function
+--------
+
+The RTL patch changes the partition alone: 116 new flip-flops (12 for
+``HOLDOFF``, 26 in each lane), and no port, SRAM or top module. The bench
+patch gives the model the hold-off and adds one run of four parts, one for
+each review row, on lanes in the middle (5, 6) and at both group edges
+(3/4 and 11/12), and adapts the frozen runs that drive 16383 or read word
+0x03. On the ECO sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``pur_group_eco``
+     - ``pur_top_eco``
+   * - bench, 12 runs
+     - pass
+     - pass
+   * - sustained workload, events per 1,000 cycles (goal 248)
+     - 249.9
+     - 249.9
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 99.65%, 99.57%
+   * - mutants, all and control (bars 26 of 30, 14 of 20)
+     - 29, 18
+     - 27, 17
+
+The first mutant run left three survivors in the hold-off logic, which the
+run's all-lane segments with the fast filter off now catch. Every check of
+the new run was seen to fail on the frozen RTL or on a scratch copy of the
+model with one rule broken (24 such copies).
+
+The layout stage
+----------------
+
+``make eco`` runs on the frozen routed partition (``build/pur_group/final.odb``):
+
+1. Synthesis of the patched partition with the frozen level's libraries
+   and constraints (10,944 cells, 2,348 flip-flops).
+2. ``eco/chains.tcl`` reads the frozen chain order, and
+   ``eco/scan_netlist.tcl`` swaps the new netlist's flip-flops for their
+   scan twins and stitches them in that order, each new flip-flop after the
+   frozen one of its unit on the shortest chain (4 chains of 587).
+3. ``eco/layout.tcl`` takes that netlist onto the frozen database, keeping
+   every cell and wire that still serves, and places only new and resized
+   cells with the rest locked. It moves the new flip-flops' resets to the
+   reset net of the nearest frozen flip-flop, since the netlist joined them
+   to the reset tree's trunk, whose repair then lengthened the frozen
+   recovery paths (-0.23 ns in a first try). It gives new flip-flops copies
+   of their leaf buffers where a leaf would exceed the fanout limit of 8
+   (a first try left 13 leaves at up to 22, which the sign-off failed).
+   It then reroutes every net of a new, resized or moved cell and repairs
+   on the extracted wires a round at a time, with unchanged cells locked.
+4. The top (``eco/top.tcl``) is its frozen routed database timed with the
+   patched partition's views; it would delay a partition's clock pin and
+   repair the boundary if either needed it. Neither did.
+
+Figures of the layout stage (``build/LEVEL_eco/reports/eco_figures.txt``),
+slow-corner setup and fast-corner hold by the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``pur_group_eco``
+     - ``pur_top_eco``
+   * - frozen layout
+     - +0.033 / +0.095 ns
+     - +0.161 / +0.067 ns, with the patched partition's views
+   * - netlist taken in
+     - 834 nets with other pins, 109 resets moved, 23 leaf copies
+     - none
+   * - routed, before repair
+     - -2.948 / +0.087 ns
+     - not rerouted
+   * - repair rounds 1, 2, 3
+     - -0.244, +0.030, +0.034 ns setup
+     - none needed
+   * - final
+     - +0.033 / +0.098 ns
+     - +0.161 / +0.067 ns
+   * - cells added, removed, resized, placed again
+     - 794, 20, 118, 36
+     - 0, 0, 0, 0
+   * - nets rerouted, antenna violations
+     - 1,708, 0
+     - 0, 0
+
+The frozen comparison
+---------------------
+
+Each level's sign-off configuration has a ``[frozen]`` table against the
+frozen layout that keeps the outline, the ports, the pins with their
+order, and the placement of every cell, the SRAMs among them. The
+partition's table (``signoff/pur_group_eco_frozen.toml``, written by
+``make eco-frozen``) lists as exceptions the 20 gates that the patched
+netlist no longer uses, which were removed, and the 36 cells that the
+change's repair resized, which were placed again. The top keeps every
+cell without exception.
+
+Sign-off
+--------
+
+Pending when this record was written.
