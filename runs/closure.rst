@@ -69,11 +69,11 @@ layouts both revisions pass:
      - Release 0.1.4, setup / hold
      - Release 0.1.3, setup / hold
    * - ``pur_group``
-     - +0.102 / +0.090 ns (sign-off)
-     - see *Clean make signoff*
+     - +0.102 / +0.090 ns (clean ``make signoff``)
+     - +0.346 / +0.100 ns (slack group, working build)
    * - ``pur_top``
-     - +0.260 / +0.077 ns (sign-off, timing group, local)
-     - see *Clean make signoff*
+     - +0.260 / +0.077 ns (clean ``make signoff``)
+     - +0.462 / +0.094 ns (slack group, working build)
 
 Clock arrival across the levels
 -------------------------------
