@@ -211,3 +211,33 @@ diagnosis.
      - 0
      - n/a
      - *Late change*
+   * - whole sign-off of the late change, partition
+     - pur_group_eco
+     - SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 273,426
+     - *Late change*
+   * - whole sign-off of the late change, top
+     - pur_top_eco
+     - SIGNOFF PASS
+     - +0.260
+     - 0
+     - +0.077
+     - 484
+     - 0
+     - 997,628
+     - *Late change*
+   * - clean make signoff of the frozen build (commit 5b08158)
+     - both
+     - SIGNOFF PASS, own checks pass
+     - +0.102 / +0.260
+     - 0
+     - +0.090 / +0.077
+     - 484 (top)
+     - 0
+     - 259,477 / 997,628
+     - *Closure*

@@ -116,4 +116,44 @@ cell without exception.
 Sign-off
 --------
 
-Pending when this record was written.
+Both levels were signed off in whole runs (``--record``) in the working
+build of commit ccf5a64, the partition first, whose report the top's
+check ``levels`` reads:
+
+::
+
+   SIGNOFF PASS pur_group_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pur_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold
+     - Cell area
+     - Power
+     - Static drop
+   * - ``pur_group_eco``
+     - +0.113 / +0.087 ns
+     - 273,426 um2
+     - 30.9 mW
+     - 0.064%
+   * - ``pur_top_eco``
+     - +0.260 / +0.077 ns
+     - 997,628 um2 (the top's own cells)
+     - 185.9 mW
+     - see the top's report
+
+The first whole partition run failed ``electrical``: the new flip-flops sat
+on leaf nets of up to 22 loads, against the limit of 8. The leaf copies
+above fixed it. The first whole top run failed ``size``, ``equiv`` and
+``gatesim``, since its configuration named a synthesized netlist of its
+own that does not exist (the top's RTL is unchanged, so the frozen top's
+serves), and ``frozen``, which refuses a start whose DEF equals the final
+one: the change leaves the top's layout the same to the byte. The top's
+table now starts from the frozen netlist and keeps ports, netlist and clock
+tree, and ``make eco-top-unchanged`` compares the two DEFs.
+
+Not run on the ECO build: flat timing, the scan shift and reset
+simulations and ``make targets``, and a clean ``make signoff`` of both
+builds.

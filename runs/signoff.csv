@@ -15,18 +15,18 @@ pur_group,timed_endpoints,11863
 pur_group,wire_length_um,721838
 pur_group_eco,bench_cycles,27860
 pur_group_eco,bench_events_per_kcycle,249.9
-pur_group_eco,cell_area_um2,277293
+pur_group_eco,cell_area_um2,273426
 pur_group_eco,core_area_um2,976445
 pur_group_eco,die_area_um2,996102
 pur_group_eco,excepted_endpoints,0
 pur_group_eco,exceptions,4
-pur_group_eco,hold_slack_ns,0.094261
+pur_group_eco,hold_slack_ns,0.087168
 pur_group_eco,period_ns,6.666
-pur_group_eco,power_mw,30.7739
-pur_group_eco,setup_slack_ns,0.12331
+pur_group_eco,power_mw,30.9113
+pur_group_eco,setup_slack_ns,0.113032
 pur_group_eco,synth_cells,10944
 pur_group_eco,timed_endpoints,12443
-pur_group_eco,wire_length_um,853906
+pur_group_eco,wire_length_um,850812
 pur_top,bench_cycles,27860
 pur_top,bench_events_per_kcycle,249.9
 pur_top,cell_area_um2,997628
@@ -42,3 +42,18 @@ pur_top,setup_slack_ns,0.260068
 pur_top,synth_cells,43466
 pur_top,timed_endpoints,45114
 pur_top,wire_length_um,3.62955e+06
+pur_top_eco,bench_cycles,27860
+pur_top_eco,bench_events_per_kcycle,249.9
+pur_top_eco,cell_area_um2,997628
+pur_top_eco,core_area_um2,6.89044e+06
+pur_top_eco,die_area_um2,6.91559e+06
+pur_top_eco,excepted_endpoints,8
+pur_top_eco,exceptions,12
+pur_top_eco,hold_slack_ns,0.07689
+pur_top_eco,max_delays_ns,6.666
+pur_top_eco,period_ns,6.666
+pur_top_eco,power_mw,185.888
+pur_top_eco,setup_slack_ns,0.260068
+pur_top_eco,synth_cells,43502
+pur_top_eco,timed_endpoints,45114
+pur_top_eco,wire_length_um,3.62955e+06
