@@ -48,7 +48,7 @@ $(pur_group_eco_DIR)/final.def $(pur_group_eco_DIR)/final.v: $(pur_group_eco_DIR
 # The top: its frozen routed layout with the patched partition's views
 pur_top_eco_DIR := $(BUILD)/pur_top_eco
 pur_top_eco_VIEWS := $(addprefix $(pur_group_eco_DIR)/pur_group,.lef _slow.lib _typ.lib _fast.lib _slow.latency _fast.latency)
-$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/layout,$(BUILD)/pur_top/final.odb $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top.tcl eco/changes.tcl flow/common/clock_balance.tcl))
+$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/layout,$(BUILD)/pur_top/final.odb $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top.tcl eco/block_views.tcl eco/changes.tcl flow/common/clock_balance.tcl))
 $(pur_top_eco_DIR)/final.odb: $(pur_top_eco_DIR)/stamps/layout
 	$(call ECO_STEP,pur_top,pur_top_eco) ECO_FROZEN=$(BUILD)/pur_top/final.odb ECO_BLOCK_DIR=$(pur_group_eco_DIR) \
 	scripts/run_step.sh $(pur_top_eco_DIR) eco_layout $(PNR_RUN) eco/top.tcl
@@ -95,7 +95,7 @@ eco-frozen: $(pur_group_eco_DIR)/final.odb scripts/frozen_except.py
 	--start $(BUILD)/pur_group/final.def --out signoff/pur_group_eco_frozen.toml
 
 # Abstract views of the top of the change, each corner in a session of its own
-$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/views,$(pur_top_eco_DIR)/final.odb $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top_views.tcl))
+$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/views,$(pur_top_eco_DIR)/final.odb $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top_views.tcl eco/block_views.tcl))
 $(pur_top_eco_DIR)/pur_top.lef: $(pur_top_eco_DIR)/stamps/views
 	VIEWS_CORNER= ECO_BLOCK_DIR=$(pur_group_eco_DIR) $(call ECO_STEP,pur_top,pur_top_eco) \
 	scripts/run_step.sh $(pur_top_eco_DIR) views_lef $(PNR_RUN) eco/top_views.tcl

@@ -134,7 +134,10 @@ while {[llength $waiting]} {
         $copy setPlacementStatus PLACED
         lappend copies [$copy getName]
     }
-    lappend waiting $feed
+    # A copy fed from the net itself leaves nothing above to split
+    if {$feed ne $net} {
+        lappend waiting $feed
+    }
 }
 foreach name $copies {
     set_dont_touch [get_cells $name]

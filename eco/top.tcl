@@ -2,14 +2,7 @@
 
 source flow/common/init.tcl
 
-# Take the partition's views from the late change's build
-proc block_lib {name corner} {
-    return $::env(ECO_BLOCK_DIR)/${name}_$corner.lib
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach name $srams { read_lef [sram_lef $name] }
-foreach name $blocks { read_lef $::env(ECO_BLOCK_DIR)/$name.lef }
+source eco/block_views.tcl
 
 set ::clock_tree_built 1
 read_views $late_corners

@@ -3,13 +3,7 @@
 source flow/common/init.tcl
 set corner $::env(VIEWS_CORNER)
 
-proc block_lib {name corner} {
-    return $::env(ECO_BLOCK_DIR)/${name}_$corner.lib
-}
-read_lef $tech_lef
-read_lef $cell_lef
-foreach name $srams { read_lef [sram_lef $name] }
-foreach name $blocks { read_lef $::env(ECO_BLOCK_DIR)/$name.lef }
+source eco/block_views.tcl
 
 # Write the LEF from any session
 if {$corner eq ""} {

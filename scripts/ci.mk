@@ -44,7 +44,8 @@ ci-early: ci-flow
 	signoff run signoff/pur_top.toml --early $(BUILD)/pur_top/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_top-early
 
 # The late change: sign-off's function checks on the patched sources, its
-# layout stage at both levels to GDS, and the partition's frozen comparison
+# layout stage at both levels to GDS, both levels' frozen comparisons and the
+# top's layout identity check with its test
 ci-eco: ci-flow
 	$(MAKE) eco-src
 	signoff run signoff/pur_group_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-function
