@@ -41,11 +41,12 @@ test-check-floorplan: $(BUILD)/pur_group/8_detail_place.odb
 .PHONY: test-check-flow
 test-check-flow: $(BUILD)/pur_group/final.odb
 	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) MODES="$(pur_group_MODES)" tests/check_flow_test.sh
+# The late change's build, which the own checks below read too
+include eco/eco.mk
 include tools/targets.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
 include scripts/handoff.mk
 include scripts/signoff.mk
-include eco/eco.mk
 include scripts/ci.mk

@@ -44,8 +44,9 @@ ci-early: ci-flow
 	signoff run signoff/pur_top.toml --early $(BUILD)/pur_top/8_detail_place.def -j $(CI_CORES) --out $(CI_DIR)/pur_top-early
 
 # The late change: sign-off's function checks on the patched sources, its
-# layout stage at both levels to GDS, both levels' frozen comparisons and the
-# top's layout identity check with its test
+# layout stage at both levels to GDS, both levels' frozen comparisons, the
+# top's layout identity check with its test, and the own checks that need no
+# sign-off report: scan shift, reset from X and flat timing
 ci-eco: ci-flow
 	$(MAKE) eco-src
 	signoff run signoff/pur_group_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-function
@@ -55,3 +56,6 @@ ci-eco: ci-flow
 	signoff run signoff/pur_top_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_top_eco-frozen
 	$(MAKE) eco-top-unchanged
 	$(MAKE) test-eco-top-unchanged
+	$(MAKE) scan-shift-eco
+	$(MAKE) reset-x-eco
+	$(MAKE) flat-timing-eco

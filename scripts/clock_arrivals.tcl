@@ -10,7 +10,12 @@ set out_file $::env(ARRIVAL_OUT)
 # Open one corner with the functional constraints and the extracted wires.
 # The tree counts as unbuilt while the SDC is read, so that its port budgets
 # take no reference pin, which would cost a timing pass for nothing here.
-read_lefs
+# The late change's top takes the patched partition's views from ECO_BLOCK_DIR
+if {[info exists ::env(ECO_BLOCK_DIR)]} {
+    source eco/block_views.tcl
+} else {
+    read_lefs
+}
 read_views $corner
 read_db $build_dir/$stage.odb
 set_wire_values

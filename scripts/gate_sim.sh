@@ -26,9 +26,10 @@ case $check in
     reset) name="reset from X"; bench=pur_reset_tb ;;
     *) echo "gate_sim: unknown check '$check' (scan or reset)"; exit 2 ;;
 esac
+# A level of the late change's build has the same module and chains
 case $level in
-    pur_group) count=GROUP_CHAINS; define= ;;
-    pur_top) count=SCAN_CHAINS; define=+define+LEVEL_TOP ;;
+    pur_group|pur_group_eco) module=pur_group; count=GROUP_CHAINS; define= ;;
+    pur_top|pur_top_eco) module=pur_top; count=SCAN_CHAINS; define=+define+LEVEL_TOP ;;
     *) echo "gate_sim: unknown level '$level'"; exit 2 ;;
 esac
 
@@ -74,7 +75,7 @@ done
 traced=1
 if [ "$check" = scan ]; then
     echo "$name: tracing the chains of $level"
-    $python scripts/scan_chains.py "${netlists[@]}" --top "$level" \
+    $python scripts/scan_chains.py "${netlists[@]}" --top "$module" \
         $(printf -- '--cells %s ' "${models[@]}") --package rtl/pur_pkg.sv --count $count \
         --svh "$out/chains.svh" --list "$out/chains.txt" > "$out/trace.log" 2>&1
     status=$?
