@@ -9,6 +9,13 @@ serializer. This document lists what the chip needs to provide and what it
 gets. Ports, registers and behaviour are specified in *Kalemie-PUR
 interface*, and sizes and budgets in *Kalemie-PUR implementation plan*.
 
+There are two builds. The *frozen build* is the closed design. The *ECO
+build* adds the over-range hold-off (interface, *Over-range hold-off (ECO
+build)*) to the partition as a late change on the frozen layout. Both
+have the same outline, ports, pin positions, supply straps and
+constraints, so either drops into the same place on the chip; *Differences
+between the builds* below lists what is not the same.
+
 Clocks
 ------
 
@@ -31,6 +38,16 @@ The block times every path between ``clk`` and ``aclk`` as a single
 ``clk`` cycle, so the chip must deliver the two clocks phase-aligned and
 must not treat them as asynchronous. In ``shift`` both run at 25 MHz.
 
+Each partition's clock pin is driven by the top's tree, which delays it
+so that the partition's registers are clocked with the top's: the mean
+clock arrival at the partition's registers, measured from its ``clk`` pin,
+is 1.187 ns at the slow corner and 0.476 ns at the fast corner in the
+frozen build (1.225 and 0.489 ns in the ECO build), and the register means
+of each partition in place, of ``aclk`` and of the ADC strip stay within
+0.2 ns of the top's ``clk`` register mean (plan, *Clocks*). The chip sees
+only the top's ``clk`` and ``aclk`` pins; it needs no clock inside the
+block.
+
 Resets
 ------
 
@@ -39,7 +56,10 @@ by a two-stage synchronizer of its own clock, so its clock must run while
 it is asserted. Hold ``rst_n`` low for at least 16 ``clk`` cycles and
 ``aresetn`` for at least 8 ``aclk`` cycles. Either may be asserted alone,
 and the other domain keeps working (see the interface's Clocks and
-resets section).
+resets section). The path from each reset pin to the first stage of its
+synchronizer is held to one ``clk`` period from the pin, without clock
+latency, and is not timed for hold, since the synchronizer takes an
+asynchronous edge.
 
 Pins and budgets
 ----------------
@@ -65,6 +85,26 @@ Pins and budgets
 
 Inputs are timed with an ``sg13g2_buf_4`` driver, outputs with the loads
 of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).
+Every budget is a delay outside the block measured from the mean clock
+arrival at the block's own registers of that clock, and every minimum
+input and output delay is 0. In ``func`` the scan ports have 3.3 ns on the
+clock of their chain (the last chain shifts on ``aclk``), and ``rst_n`` and
+``aresetn`` are held as under *Resets*.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition ``pur_group`` is placed by the top, never by the chip, but
+its views carry budgets that a tool re-timing the top with them will see.
+Every signal port of the partition (ADC samples, lane results and vetoes,
+configuration bus, synchronized reset, scan) has an input or output delay
+of 4.400 ns, two thirds of the ``clk`` period, for the top's side, with
+minimum input delay 0.1 ns and minimum output delay 0, measured from the
+mean clock arrival at the partition's registers. The partition's own
+paths to and from its pins therefore get the remaining 2.27 ns less the
+setup uncertainty of 0.2 ns. Inputs are timed with an ``sg13g2_buf_4``
+driver and 10 fF of load on every port. The hand-off SDC of each build
+states these with the reference pin resolved.
 
 Power
 -----
@@ -91,11 +131,97 @@ scan shift both are 1. ``test_mode`` also holds both reset synchronizers
 inactive, so a tester must not expect a reset during scan. The block has
 29 chains, each of at most 1,000 flip-flops and within one clock domain.
 
+Flat timing
+-----------
+
+``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
+netlist with the four partitions' routed netlists in it, each level with
+its own extracted parasitics, one corner per session, in both modes.
+Figures of the working build at commit f9c4e4f, whose layouts are those
+of both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Mode and corner
+     - Setup
+     - Hold
+     - Register clock arrival, top / partitions (min / mean / max)
+   * - frozen
+     - ``func`` slow
+     - +0.033 ns
+     - +0.154 ns
+     - 2.790 / 3.022 / 3.220, 2.984 / 3.105 / 3.229 ns
+   * - frozen
+     - ``func`` fast
+     - +2.097 ns
+     - +0.082 ns
+     - 1.046 / 1.119 / 1.239, 1.105 / 1.168 / 1.229 ns
+   * - ECO
+     - ``func`` slow
+     - +0.052 ns
+     - +0.127 ns
+     - 2.790 / 3.022 / 3.220, 2.595 / 3.148 / 3.337 ns
+   * - ECO
+     - ``func`` fast
+     - +2.085 ns
+     - +0.072 ns
+     - 1.046 / 1.119 / 1.239, 0.943 / 1.183 / 1.264 ns
+
+In ``shift`` both builds have at least +6.12 ns of setup and +0.072 ns of
+hold. No endpoint is unconstrained in any session. The worst paths lie
+inside the partitions; the paths that cross between the levels have at
+least +1.876 ns of setup and +0.105 ns of hold. The flat figures use the
+flow's extraction, which reads the partition's worst path about 0.07 ns
+slower than the sign-off's.
+
+Differences between the builds
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen build
+     - ECO build
+   * - partition function
+     - over-range code is a sample like any other
+     - over-range hold-off; register ``HOLDOFF`` at word 0x03 of each
+       partition window, reset 4095, reads 0 in the frozen build
+   * - top function, ports, registers, ``ID``
+     - same
+     - same
+   * - outline, pins and their order, supply straps, SRAM placement
+     - same
+     - same (each level's sign-off ``[frozen]`` check)
+   * - partition layout
+     - the closed layout
+     - 794 cells added, 20 removed, 118 resized, 36 placed again, 1,708
+       nets routed again; every other cell locked in place
+   * - partition clock latency, slow / fast
+     - 1.187 / 0.476 ns
+     - 1.225 / 0.489 ns; the top's tree needed no change for it
+   * - top layout
+     - the closed layout
+     - the same layout to the byte; its GDS holds the ECO partition
+   * - partition and top views
+     - from the frozen layouts
+     - written from the ECO layouts, so the partition's and the top's
+       Liberty differ from the frozen build's
+   * - scan chains
+     - 29 chains
+     - the same 29 chains and scan ports; each new flip-flop is stitched
+       in after a frozen one of its unit on the shortest partition chain
+
 Deliverables
 ------------
 
-``make handoff`` builds the hand-off views of both levels from a clean
-checkout into ``build/handoff/LEVEL``, with a checksum file:
+``make handoff`` builds the hand-off views of both levels of both builds
+from a clean checkout into ``build/handoff/NAME``, where NAME is
+``pur_group`` and ``pur_top`` for the frozen build and ``pur_group_eco``
+and ``pur_top_eco`` for the ECO build (the files inside keep the level's
+name), each with a checksum file:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +238,10 @@ checkout into ``build/handoff/LEVEL``, with a checksum file:
      - the routed netlist, fill cells left out
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
      - parasitics at maximum and minimum RC
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.flow.sdc``
-     - the constraints by mode; the partition's are its port budgets
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints by mode, written out by the timer with every port
+       budget resolved to a number and its reference register pin, so
+       that they read in any SDC timer; the partition's are its port
+       budgets
 
-The README says which level is signed off.
+The README says which level of which build is signed off.
