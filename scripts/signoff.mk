@@ -9,19 +9,25 @@ OWN_CHECKS := flat-timing scan-shift reset-x targets \
 .PHONY: handoff signoff
 handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-handoff
 
+# Levels that a row of signoff/pending concerns. The others are held to the
+# release bars, under which nothing may be open; the top's global route
+# (pending row top_global_route) keeps both tops off them.
+SIGNOFF_LEVELS := pur_group pur_top pur_group_eco pur_top_eco
+SIGNOFF_OPEN_LEVELS := pur_top pur_top_eco
+signoff_release = $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),,--release)
+
 # Build both levels of both builds to GDS and their hand-off views, sign off
 # each partition before its top, and run the own checks. Every step runs, and
 # the target fails at the end if one did. Only SIGNOFF PASS at every level
 # signs off.
 signoff: handoff
 	failed=""; \
-	for level in pur_group pur_top pur_group_eco pur_top_eco; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
-	done; \
+	$(foreach level,$(SIGNOFF_LEVELS),\
+	signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) $(call signoff_release,$(level)) || failed="$$failed $(level)"; ) \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	for level in pur_group pur_top pur_group_eco pur_top_eco; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    echo "signoff: $$level $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	        $(BUILD)/signoff/$$level/report.json 2>/dev/null || echo 'no report')"; \
 	done; \
