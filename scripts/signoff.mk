@@ -42,19 +42,25 @@ feed-points: $(BUILD)/pur_top/final.def scripts/feed_points.py
 # Antennas behind the partition edge. The kit's antenna deck counts a gate as
 # protected by any diode on its net, even one that only a higher metal joins,
 # so it passes the nets into the partitions. A run-time copy in the build
-# folder drops that credit, and runs on the top's GDS.
+# folder drops that credit, and runs on the top's GDS of each build.
 ANTENNA_DECKS := $(KLAYOUT_TECH)/drc/rule_decks
-ANTENNA_DIR := $(BUILD)/antenna
-.PHONY: antenna-strict test-antenna-strict
-antenna-strict: $(BUILD)/pur_top/final.gds scripts/antenna_report.py
-	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	test $$(grep -c 'area(d) > 0.16 ? 0 : area' $(ANTENNA_DIR)/strict.drc) -ge 1
-	start=$$(date +%s); klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=pur_top \
-	    -rd report=$(abspath $(ANTENNA_DIR))/pur_top.lyrdb > $(ANTENNA_DIR)/pur_top.log 2>&1; \
-	    echo "antenna: deck exit $$?, $$(( $$(date +%s) - start )) s" | tee -a $(ANTENNA_DIR)/pur_top.log
-	$(PYTHON) scripts/antenna_report.py $(ANTENNA_DIR)/pur_top.lyrdb --log $(ANTENNA_DIR)/pur_top.log
 
+# $(call antenna_strict,BUILD_SUFFIX)
+define antenna_strict
+.PHONY: antenna-strict$(subst _,-,$(1))
+antenna-strict$(subst _,-,$(1)): $(BUILD)/pur_top$(1)/final.gds scripts/antenna_report.py
+	rm -rf $(BUILD)/antenna$(1) && mkdir -p $(BUILD)/antenna$(1)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(BUILD)/antenna$(1)/strict.drc
+	test $$$$(grep -c 'area(d) > 0.16 ? 0 : area' $(BUILD)/antenna$(1)/strict.drc) -ge 1
+	start=$$$$(date +%s); klayout -b -r $(BUILD)/antenna$(1)/strict.drc -rd input=$$(abspath $$<) -rd topcell=pur_top \
+	    -rd report=$$(abspath $(BUILD)/antenna$(1))/pur_top.lyrdb > $(BUILD)/antenna$(1)/pur_top.log 2>&1; \
+	    echo "antenna: deck exit $$$$?, $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/antenna$(1)/pur_top.log
+	$(PYTHON) scripts/antenna_report.py $(BUILD)/antenna$(1)/pur_top.lyrdb --log $(BUILD)/antenna$(1)/pur_top.log
+endef
+$(eval $(call antenna_strict,))
+$(eval $(call antenna_strict,_eco))
+
+.PHONY: test-antenna-strict
 test-antenna-strict:
 	PYTHON=$(PYTHON) tests/antenna_strict_test.sh
