@@ -154,6 +154,49 @@ one: the change leaves the top's layout the same to the byte. The top's
 table now starts from the frozen netlist and keeps ports, netlist and clock
 tree, and ``make eco-top-unchanged`` compares the two DEFs.
 
-Not run on the ECO build: flat timing, the scan shift and reset
-simulations and ``make targets``, and a clean ``make signoff`` of both
-builds.
+Own checks on the ECO build
+---------------------------
+
+``make flat-timing-eco``, ``scan-shift-eco``, ``reset-x-eco`` and
+``targets-eco`` run the frozen build's own checks on the ECO layouts: the
+ECO top's netlist with the patched partition's netlist and parasitics, the
+ECO top's clock arrivals with the patched partition's views, and the
+latency bench on the patched RTL and model. They ran in the working build
+of commit f9c4e4f:
+
+::
+
+   func slow: setup +0.052 ns, TNS 0.000, hold +0.127 ns, unconstrained 0, crossings setup +1.885 hold +0.127, ...: pass
+   func fast: setup +2.085 ns, TNS 0.000, hold +0.072 ns, unconstrained 0, crossings setup +4.883 hold +0.105, ...: pass
+   shift slow: setup +6.124 ns, TNS 0.000, hold +0.127 ns, unconstrained 0, ...: pass
+   shift fast: setup +6.459 ns, TNS 0.000, hold +0.072 ns, unconstrained 0, ...: pass
+   flat timing: pass
+   scan shift: pur_group_eco pass
+   scan shift: pur_top_eco pass
+   reset from X: pur_group_eco pass
+   reset from X: pur_top_eco pass
+   targets: 26 passed, 0 failed, 40 reported without a bound
+
+Against the frozen build, the flat setup slack rises from +0.033 to
++0.052 ns (the frozen worst path, ``fast_length_m1_active[2]`` to the fast
+filter of lane 2, was among the paths that the change's repair rounds
+touched), and the fast hold slack falls from +0.082 to +0.072 ns. The
+partitions' register clock arrivals spread wider, from 2.984 to 3.229 ns
+at the slow corner to 2.595 to 3.337 ns in place. Both ends are new
+flip-flops, which hang on the clock tree where the patched netlist joined
+them: in the partition's own arrivals (slow corner, ``make
+targets-eco``), ``u_regs.holdoff[7]`` is the earliest register at
+0.970 ns and ``since_invalid[5]`` of lane 1 the latest at 1.610 ns,
+against 1.359 to 1.502 ns in the frozen partition. Sign-off and flat
+timing time this skew with propagated clocks and pass; the change's
+layout stage does not balance the tree for the new flip-flops, which is
+listed as a weakness. The partition's mean register latency grows
+from 1.187 to 1.225 ns (slow), and the partitions in place now sit +0.06 to
++0.16 ns from the top's register mean (frozen +0.02 to +0.12 ns), within
+the plan's 0.2 ns, so the ECO top delays no partition clock pin. The
+utilization target, measured with the ECO's synthesis on the frozen core,
+is 63.13% (frozen 61.99%), within 60 to 64%.
+
+``make antenna-strict-eco`` runs the stricter antenna deck on the ECO
+top's GDS, which holds the patched partition, in the working build of
+commit 88f1dba: 31 rules, 0 markers, 1,203 s.
