@@ -137,8 +137,8 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the working build at commit f9c4e4f, whose layouts are those
-of both builds:
+Figures of the clean ``make signoff`` of release 1.0 (README, runs record
+*Release*):
 
 .. list-table::
    :header-rows: 1

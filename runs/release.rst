@@ -1,0 +1,121 @@
+Release
+=======
+
+Release 1.0 is commit d1a1c7b, tagged ``v1.0``. It holds the frozen build
+(RTL of commit 710ba42, flow scripts of commit b384269) and the late
+change of runs record *Late change*.
+
+The run
+-------
+
+One ``make signoff SIGNOFF_CORES=12`` on a fresh clone of d1a1c7b, with
+an empty ``build/`` and an empty home, beside the locked limits so that the
+sign-off's ``lock`` check compares them. It rebuilt both builds from the
+RTL to GDS and their hand-off views, ran the sign-off command at every
+level (the partitions with ``--release``), then the own checks on both
+builds. Exit 0 after 4,050 s. A first clone, placed where the locked
+limits could not be seen, gave ``lock`` as not applicable; it was stopped
+and the run repeated beside them.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   signoff: the command and the own checks ran clean
+
+``pur_group`` and ``pur_group_eco`` ran under the release bars; both tops
+ran without them, since the open item ``top_global_route`` in
+``signoff/pending`` concerns the top. A ``--release`` run of ``pur_top``
+on the working build of commit 656a47a also passed (31 passed); it is not
+part of the release.
+
+Own checks, as printed::
+
+   flat timing (frozen)
+   func slow: setup +0.033 ns, TNS 0.000, hold +0.154 ns, unconstrained 0, crossings setup +1.876 hold +0.154: pass
+   func fast: setup +2.097 ns, TNS 0.000, hold +0.082 ns, unconstrained 0, crossings setup +4.876 hold +0.114: pass
+   shift slow: setup +6.124 ns, TNS 0.000, hold +0.154 ns, unconstrained 0: pass
+   shift fast: setup +6.459 ns, TNS 0.000, hold +0.082 ns, unconstrained 0: pass
+   flat timing: pass
+   scan shift: pur_group pass
+   scan shift: pur_top pass
+   reset from X: pur_group pass
+   reset from X: pur_top pass
+   targets: 26 passed, 0 failed, 40 reported without a bound
+
+   flat timing (ECO)
+   func slow: setup +0.052 ns, TNS 0.000, hold +0.127 ns, unconstrained 0, crossings setup +1.885 hold +0.127: pass
+   func fast: setup +2.085 ns, TNS 0.000, hold +0.072 ns, unconstrained 0, crossings setup +4.883 hold +0.105: pass
+   shift slow: setup +6.124 ns, TNS 0.000, hold +0.127 ns, unconstrained 0: pass
+   shift fast: setup +6.459 ns, TNS 0.000, hold +0.072 ns, unconstrained 0: pass
+   flat timing: pass
+   scan shift: pur_group_eco pass
+   scan shift: pur_top_eco pass
+   reset from X: pur_group_eco pass
+   reset from X: pur_top_eco pass
+   targets: 26 passed, 0 failed, 40 reported without a bound
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, ebbd948ac0d48608: pass
+
+(The flat timing lines are cut after the crossings; the clock arrivals
+that follow them are in ``doc/integration.rst``.)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold (ns)
+     - Cell area (um2)
+     - Power (mW)
+     - Static drop, VDD
+     - Synthesized cells
+   * - ``pur_group``
+     - +0.102 / +0.090
+     - 259,477
+     - 30.2
+     - 0.063%
+     - 10,399
+   * - ``pur_top``
+     - +0.260 / +0.077
+     - 997,628
+     - 183.1
+     - 0.259%
+     - 43,502
+   * - ``pur_group_eco``
+     - +0.113 / +0.087
+     - 273,426
+     - 30.9
+     - 0.064%
+     - 10,944
+   * - ``pur_top_eco``
+     - +0.260 / +0.077
+     - 997,628
+     - 185.9
+     - 0.261%
+     - 43,502
+
+Every figure equals that of the working build and of the earlier clean
+run of the frozen build (runs record *Closure*), and the sign-off's
+``record`` check found them equal to ``runs/signoff.csv``.
+
+The frozen comparison
+---------------------
+
+``pur_group_eco`` against the frozen partition: outline, ports, pins, pin
+order and placement 0 changes each, with the ``[frozen]`` table allowing 56
+placement changes (the 20 removed gates and 36 resized cells placed
+again), and 0 listed names that match no change. ``pur_top_eco`` against
+the frozen top's netlist: ports, netlist and clock tree 0 changes each;
+``make eco-top-unchanged`` found the two routed DEFs the same.
+
+Not in the run
+--------------
+
+``make antenna-strict`` and ``antenna-strict-eco`` (0 markers each, runs
+records *Closure* and *Late change*) and the margins with the older
+Liberty revision run outside ``make signoff`` and were not repeated on
+the release commit.
