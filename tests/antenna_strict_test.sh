@@ -4,8 +4,7 @@
 set -u
 python=${PYTHON:-python3}
 cases=tests/cases/antenna_bad
-passed=0
-failed=0
+source tests/tally.sh
 
 # Expect exit 1 and the given line
 expect_fail() {
@@ -14,12 +13,10 @@ expect_fail() {
     local output
     output=$($python scripts/antenna_report.py "$@" 2>&1)
     if [ $? -eq 1 ] && grep -qF -- "$expected" <<< "$output"; then
-        echo "  pass: $name"
-        passed=$((passed + 1))
+        pass "$name"
     else
-        echo "  fail: $name, expected '$expected' and exit 1, got:"
+        fail "$name, expected '$expected' and exit 1, got:"
         echo "$output" | sed 's/^/    /'
-        failed=$((failed + 1))
     fi
 }
 
@@ -28,5 +25,4 @@ expect_fail marker "antenna: Ant.b: 1 markers" $cases/one_marker.lyrdb
 expect_fail no_items "has no categories or items" $cases/no_items.lyrdb
 expect_fail missing "unreadable report" $cases/absent.lyrdb
 expect_fail deck_failed "did not end cleanly" $cases/one_marker.lyrdb --log $cases/failed.log
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

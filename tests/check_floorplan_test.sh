@@ -8,52 +8,41 @@ good=$build/8_detail_place.def
 case_dir=tests/cases/check_floorplan_bad
 out=$build/tests
 openroad=${OPENROAD:-openroad}
-passed=0
-failed=0
+source tests/tally.sh
 mkdir -p "$out"
 
 if [ ! -f "$good" ]; then
-    echo "check_floorplan test: no placed layout $good (make $level-place)"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "check_floorplan test: no placed layout $good (make $level-place)"
 fi
 
 echo "check_floorplan test: placed layout must pass"
 if LEVEL=$level BUILD_DIR=$build CHECK_DEF=$good $openroad -no_splash -exit scripts/check_floorplan.tcl > "$out/good.log" 2>&1; then
-    echo "  pass"
-    passed=$((passed + 1))
+    pass "exit 0"
 else
     grep "FAIL" "$out/good.log" | sed 's/^/  /'
-    echo "  fail: the placed layout did not pass, see $out/good.log"
-    failed=$((failed + 1))
+    fail "the placed layout did not pass, see $out/good.log"
 fi
 
 echo "check_floorplan test: faulty copy must fail on each fault"
 if ! LEVEL=$level BUILD_DIR=$build GOOD_DEF=$good BAD_DEF=$out/bad.def \
     $openroad -no_splash -exit $case_dir/edit.tcl > "$out/edit.log" 2>&1 || [ ! -f "$out/bad.def" ]; then
-    echo "  fail: could not write the faulty copy, see $out/edit.log"
-    failed=$((failed + 1))
+    fail "could not write the faulty copy, see $out/edit.log"
 else
     LEVEL=$level BUILD_DIR=$build CHECK_DEF=$out/bad.def CHECK_SETTINGS=$case_dir/settings.tcl \
         $openroad -no_splash -exit scripts/check_floorplan.tcl > "$out/bad.log" 2>&1
     status=$?
     if [ $status -ne 1 ]; then
-        echo "  fail: the check exited $status on the faulty copy, not 1"
-        failed=$((failed + 1))
+        fail "the check exited $status on the faulty copy, not 1"
     else
-        echo "  pass: exit 1"
-        passed=$((passed + 1))
+        pass "exit 1"
     fi
     while IFS= read -r expected; do
         if grep -F "FAIL" "$out/bad.log" | grep -qF -- "$expected"; then
-            echo "  pass: $expected"
-            passed=$((passed + 1))
+            pass "$expected"
         else
-            echo "  fail: no failure '$expected'"
-            failed=$((failed + 1))
+            fail "no failure '$expected'"
         fi
     done < $case_dir/expected.txt
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

@@ -9,20 +9,15 @@ case_dir=tests/cases/check_flow_bad
 out=$build/tests/check_flow
 python=${PYTHON:-python3}
 modes=${MODES:-flow func shift}
-passed=0
-failed=0
+source tests/tally.sh
 rm -rf "$out"
 mkdir -p "$out"
 
 if [ -z "${PNR_RUN:-}" ]; then
-    echo "check_flow test: PNR_RUN must name the placer and router's command (make test-check-flow sets it)"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "check_flow test: PNR_RUN must name the placer and router's command (make test-check-flow sets it)"
 fi
 if [ ! -f "$good/layout.rpt" ]; then
-    echo "check_flow test: no reports in $good (make $level-check-flow)"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "check_flow test: no reports in $good (make $level-check-flow)"
 fi
 
 # Run the check on a folder of reports
@@ -30,16 +25,6 @@ run_check() {
     local reports=$1 run_modes=$2 pending=$3 log=$4
     $python scripts/check_flow.py "$build" --level "$level" --reports "$reports" --modes $run_modes \
         --pending "$pending" > "$log" 2>&1
-}
-
-pass() {
-    echo "  pass: $1"
-    passed=$((passed + 1))
-}
-
-fail() {
-    echo "  fail: $1"
-    failed=$((failed + 1))
 }
 
 echo "check_flow test: the final layout must pass"
@@ -118,5 +103,4 @@ else
     fail "an unreadable slack passed, see $out/garbled.log"
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

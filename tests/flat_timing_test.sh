@@ -7,35 +7,20 @@ reports=$build/flat_timing
 case_dir=tests/cases/flat_timing_bad
 out=$reports/tests
 python=${PYTHON:-python3}
-passed=0
-failed=0
+source tests/tally.sh
 rm -rf "$out"
 mkdir -p "$out"
 
 if [ -z "${PNR_RUN:-}" ]; then
-    echo "flat_timing test: PNR_RUN must name the placer and router's command (make test-flat-timing sets it)"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "flat_timing test: PNR_RUN must name the placer and router's command (make test-flat-timing sets it)"
 fi
 for mode in func shift; do
     for corner in slow fast; do
         if [ ! -f "$reports/${mode}_$corner.rpt" ]; then
-            echo "flat_timing test: no report $reports/${mode}_$corner.rpt (make flat-timing)"
-            echo "0 passed, 1 failed"
-            exit 1
+            refuse "flat_timing test: no report $reports/${mode}_$corner.rpt (make flat-timing)"
         fi
     done
 done
-
-pass() {
-    echo "  pass: $1"
-    passed=$((passed + 1))
-}
-
-fail() {
-    echo "  fail: $1"
-    failed=$((failed + 1))
-}
 
 # One session at the slow corner under the name NAME, with inputs that a case replaces
 run_session() {
@@ -110,5 +95,4 @@ expect_failure cut "$out/cut"
 sed 's/^hold_slack .*/hold_slack n\/a/' "$reports/func_slow.rpt" > "$out/garbled/garbled_slow.rpt"
 expect_failure garbled "$out/garbled"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

@@ -8,25 +8,12 @@ case_dir=tests/cases/reset_x_bad
 out=build/gatesim/tests/reset_x
 python=${PYTHON:-python3}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-passed=0
-failed=0
+source tests/tally.sh
 rm -rf "$out"
 mkdir -p "$out"
 
-pass() {
-    echo "  pass: $1"
-    passed=$((passed + 1))
-}
-
-fail() {
-    echo "  fail: $1"
-    failed=$((failed + 1))
-}
-
 if [ -z "${SIM_RUN:-}" ] || [ ! -s "$good" ]; then
-    echo "reset_x test: SIM_RUN must name the simulator (make test-reset-x sets it) and $good must exist"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "reset_x test: SIM_RUN must name the simulator (make test-reset-x sets it) and $good must exist"
 fi
 
 echo "reset_x test: the final netlist must pass"
@@ -70,5 +57,4 @@ for edits in $case_dir/*.edits; do
     done < <(sed -n 's/^expect //p' "$edits")
 done
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

@@ -8,25 +8,12 @@ case_dir=tests/cases/scan_shift_bad
 out=build/gatesim/tests/scan_shift
 python=${PYTHON:-python3}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-passed=0
-failed=0
+source tests/tally.sh
 rm -rf "$out"
 mkdir -p "$out"
 
-pass() {
-    echo "  pass: $1"
-    passed=$((passed + 1))
-}
-
-fail() {
-    echo "  fail: $1"
-    failed=$((failed + 1))
-}
-
 if [ -z "${SIM_RUN:-}" ] || [ ! -s "$good" ]; then
-    echo "scan_shift test: SIM_RUN must name the simulator (make test-scan-shift sets it) and $good must exist"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "scan_shift test: SIM_RUN must name the simulator (make test-scan-shift sets it) and $good must exist"
 fi
 
 echo "scan_shift test: the final netlist must pass"
@@ -86,5 +73,4 @@ else
     fail "a wrong chain count passed, see $out/count.log"
 fi
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally

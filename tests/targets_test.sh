@@ -5,26 +5,13 @@ set -u
 python=${PYTHON:-python3}
 cases=tests/cases/targets_bad
 out=build/targets/tests
-passed=0
-failed=0
+source tests/tally.sh
 rm -rf "$out"
 mkdir -p "$out"
 
 if [ -z "${TARGETS_ARGS:-}" ]; then
-    echo "targets test: TARGETS_ARGS must hold the check's inputs (make test-targets sets it)"
-    echo "0 passed, 1 failed"
-    exit 1
+    refuse "targets test: TARGETS_ARGS must hold the check's inputs (make test-targets sets it)"
 fi
-
-pass() {
-    echo "  pass: $1"
-    passed=$((passed + 1))
-}
-
-fail() {
-    echo "  fail: $1"
-    failed=$((failed + 1))
-}
 
 # Run the check on the built inputs, with later options replacing them
 run_check() {
@@ -110,5 +97,4 @@ latency: trigger latency over every run: 8/9 cycles" \
 expect_failures latency_missing "latency: sample-to-trigger latency: unreadable: $out/absent.log is missing" \
     --only latency --latency $out/absent.log
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally
