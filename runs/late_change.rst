@@ -200,3 +200,9 @@ is 63.13% (frozen 61.99%), within 60 to 64%.
 ``make antenna-strict-eco`` runs the stricter antenna deck on the ECO
 top's GDS, which holds the patched partition, in the working build of
 commit 88f1dba: 31 rules, 0 markers, 1,203 s.
+
+The sign-off's slack group with the flow platform's older Liberty 0.1.3
+(``-D cell_lib=`` the platform's folder, ``--only slack``), in the working
+build of commit 0a2f11c: ``pur_group_eco`` +0.318 / +0.107 ns and
+``pur_top_eco`` +0.462 / +0.094 ns setup / hold, against the frozen
+build's +0.346 / +0.100 and +0.462 / +0.094 ns (runs record *Closure*).
