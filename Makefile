@@ -43,6 +43,11 @@ test-check-flow: $(BUILD)/pur_group/final.odb
 	PNR_RUN="$(PNR_RUN)" PYTHON=$(PYTHON) MODES="$(pur_group_MODES)" tests/check_flow_test.sh
 # The late change's build, which the own checks below read too
 include eco/eco.mk
+
+# The final stage of each level of both builds extracts both corners beside
+# its netlist; the own checks and the hand-off read them
+$(foreach level,pur_group pur_top pur_group_eco pur_top_eco,$(foreach corner,slow fast,\
+	$(eval $(BUILD)/$(level)/parasitics/final_$(corner).spef: $(BUILD)/$(level)/final.odb)))
 include tools/targets.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk

@@ -10,10 +10,6 @@ FLAT_DIR_eco := $(BUILD)/flat_timing_eco
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 FLAT_REPORTS_eco := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR_eco)/$(mode)_$(corner).rpt))
 
-# The final stage extracts both corners beside its netlist
-$(foreach level,pur_top pur_group pur_top_eco pur_group_eco,$(foreach corner,$(FLAT_CORNERS),\
-	$(eval $(BUILD)/$(level)/parasitics/final_$(corner).spef: $(BUILD)/$(level)/final.odb)))
-
 # $(call flat_timing_session,MODE,CORNER,BUILD_SUFFIX): one session, which loads only
 # that corner. The top's constraints are the same in both builds.
 define flat_timing_session
@@ -26,9 +22,8 @@ $(FLAT_DIR$(3))/$(1)_$(2).rpt: $(BUILD)/pur_top$(3)/final.v $(BUILD)/pur_top$(3)
 	FLAT_PARTITION_NETLIST=$(BUILD)/pur_group$(3)/final.v FLAT_PARTITION_SPEF=$(BUILD)/pur_group$(3)/parasitics/final_$(2).spef \
 	scripts/run_step.sh $(FLAT_DIR$(3)) $(1)_$(2) timeout $(FLAT_TIME_LIMIT) $(PNR_RUN) scripts/flat_timing.tcl
 endef
-$(foreach suffix,_eco,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	$(eval $(call flat_timing_session,$(mode),$(corner),$(suffix))))))
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_timing_session,$(mode),$(corner),))))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(eval $(call flat_timing_session,$(mode),$(corner),))$(eval $(call flat_timing_session,$(mode),$(corner),_eco))))
 
 # Verdict and summary of every session, and the faulty cases
 .PHONY: flat-timing flat-timing-eco test-flat-timing

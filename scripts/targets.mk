@@ -5,11 +5,6 @@ TARGETS_CORNERS := slow fast
 TARGETS_LEVELS := pur_group pur_top
 TARGETS_DIR := $(BUILD)/targets
 TARGETS_DIR_eco := $(BUILD)/targets_eco
-# Stage and extraction of each level that the check reads
-pur_group_TARGETS_STAGE ?= final
-pur_group_TARGETS_SPEF ?= final
-pur_top_TARGETS_STAGE ?= final
-pur_top_TARGETS_SPEF ?= final
 
 .PHONY: targets targets-eco test-targets
 
@@ -23,23 +18,21 @@ $(TARGETS_DIR)/pur_group_floorplan.def: $(BUILD)/pur_group/2_floorplan.odb scrip
 $(BUILD)/pur_group_eco/1_synth.summary: $(BUILD)/pur_group_eco/1_synth.v scripts/netlist_summary.py
 	$(PYTHON) scripts/netlist_summary.py $< $(addprefix --lef ,$(pur_group_LEFS)) --out $@
 
-# $(call target_arrivals,LEVEL,CORNER,BUILD_SUFFIX): clock arrivals at one corner, in
-# a session of its own. The late change's top takes the patched partition's views.
+# $(call target_arrivals,LEVEL,CORNER,BUILD_SUFFIX): clock arrivals on the final
+# layout at one corner, in a session of its own. The late change's top takes
+# the patched partition's views.
 define target_arrivals
-$(BUILD)/$(1)$(3)/parasitics/$($(1)_TARGETS_SPEF)_$(2).spef: $(BUILD)/$(1)$(3)/$($(1)_TARGETS_STAGE).odb
-$(TARGETS_DIR$(3))/arrivals_$(1)_$(2).txt: $(BUILD)/$(1)$(3)/$($(1)_TARGETS_STAGE).odb \
-		$(BUILD)/$(1)$(3)/parasitics/$($(1)_TARGETS_SPEF)_$(2).spef \
+$(TARGETS_DIR$(3))/arrivals_$(1)_$(2).txt: $(BUILD)/$(1)$(3)/final.odb $(BUILD)/$(1)$(3)/parasitics/final_$(2).spef \
 		scripts/clock_arrivals.tcl flow/common/init.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
 		$(if $(3),eco/block_views.tcl $(if $(filter pur_top,$(1)),$(pur_top_eco_VIEWS)))
 	mkdir -p $$(@D)
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)$(3) ARRIVAL_STAGE=$($(1)_TARGETS_STAGE) ARRIVAL_CORNER=$(2) \
-	ARRIVAL_SPEF=$(BUILD)/$(1)$(3)/parasitics/$($(1)_TARGETS_SPEF)_$(2).spef ARRIVAL_OUT=$$@ \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)$(3) ARRIVAL_STAGE=final ARRIVAL_CORNER=$(2) \
+	ARRIVAL_SPEF=$(BUILD)/$(1)$(3)/parasitics/final_$(2).spef ARRIVAL_OUT=$$@ \
 	$(if $(and $(3),$(filter pur_top,$(1))),ECO_BLOCK_DIR=$(BUILD)/pur_group$(3)) \
 	$(PNR_RUN) scripts/clock_arrivals.tcl > $(TARGETS_DIR$(3))/arrivals_$(1)_$(2).log 2>&1
 endef
-$(foreach suffix,_eco,$(foreach level,$(TARGETS_LEVELS),$(foreach corner,$(TARGETS_CORNERS),\
-	$(eval $(call target_arrivals,$(level),$(corner),$(suffix))))))
-$(foreach level,$(TARGETS_LEVELS),$(foreach corner,$(TARGETS_CORNERS),$(eval $(call target_arrivals,$(level),$(corner),))))
+$(foreach level,$(TARGETS_LEVELS),$(foreach corner,$(TARGETS_CORNERS),\
+	$(eval $(call target_arrivals,$(level),$(corner),))$(eval $(call target_arrivals,$(level),$(corner),_eco))))
 
 # Simulate the latency testbench on the RTL. The log keeps the exit status,
 # which the check reads, so that a failed run stays on record.
@@ -70,10 +63,10 @@ $(eval $(call target_latency,_eco))
 define target_inputs
 TARGETS_ARRIVALS$(1) := $(foreach level,$(TARGETS_LEVELS),$(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR$(1))/arrivals_$(level)_$(corner).txt))
 TARGETS_INPUTS$(1) := $(BUILD)/pur_group$(1)/1_synth.summary $(TARGETS_DIR)/pur_group_floorplan.def \
-	$(BUILD)/pur_group$(1)/pur_group.lef $(BUILD)/pur_top$(1)/$(pur_top_TARGETS_STAGE).def \
+	$(BUILD)/pur_group$(1)/pur_group.lef $(BUILD)/pur_top$(1)/final.def \
 	$$(TARGETS_ARRIVALS$(1)) $(TARGETS_DIR$(1))/latency.log
 TARGETS_ARGS$(1) := --summary $(BUILD)/pur_group$(1)/1_synth.summary --floorplan-def $(TARGETS_DIR)/pur_group_floorplan.def \
-	--partition-lef $(BUILD)/pur_group$(1)/pur_group.lef --top-def $(BUILD)/pur_top$(1)/$(pur_top_TARGETS_STAGE).def \
+	--partition-lef $(BUILD)/pur_group$(1)/pur_group.lef --top-def $(BUILD)/pur_top$(1)/final.def \
 	--arrivals $$(TARGETS_ARRIVALS$(1)) \
 	$(foreach level,$(TARGETS_LEVELS),--ir $(level)=$(BUILD)/signoff/$(level)$(1)/report.json) \
 	--latency $(TARGETS_DIR$(1))/latency.log
