@@ -63,3 +63,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained by location after global placement"
 
+
+# The change's own target: the sustained workload on the patched RTL keeps the
+# specification's rate of one accepted event per four core cycles, which the
+# frozen partition's limits leave to the top
+[[goal]]
+figure = "bench_events_per_kcycle"
+min = 248

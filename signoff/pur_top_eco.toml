@@ -136,7 +136,8 @@ driver = "sg13g2_buf_4"
 # connection and the clock tree. The change leaves the top's layout
 # unchanged to the byte, and the sign-off refuses a start whose DEF equals
 # the final one, so the frozen netlist stands as the start, and
-# make eco-top-unchanged compares the two DEFs
+# make eco-top-unchanged compares the two DEFs (pending row top_eco_frozen_layout)
 [frozen]
 start = "build/pur_top/final.v"
 keep = ["ports", "netlist", "clock_tree"]
+reason = "outline, pins with their order and macro placement are not compared here: the change's top layout equals the frozen top's DEF to the byte, which the check refuses as a start; make eco-top-unchanged compares the two DEFs instead"
