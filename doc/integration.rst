@@ -42,7 +42,8 @@ Each partition's clock pin is driven by the top's tree, which delays it
 so that the partition's registers are clocked with the top's: the mean
 clock arrival at the partition's registers, measured from its ``clk`` pin,
 is 1.187 ns at the slow corner and 0.476 ns at the fast corner in the
-frozen build (1.225 and 0.489 ns in the ECO build), and the register means
+frozen build (1.225 and 0.489 ns in the ECO build; the views sessions of
+the release run, runs record *Release*), and the register means
 of each partition in place, of ``aclk`` and of the ADC strip stay within
 0.2 ns of the top's ``clk`` register mean (plan, *Clocks*). The chip sees
 only the top's ``clk`` and ``aclk`` pins; it needs no clock inside the
@@ -198,7 +199,8 @@ Differences between the builds
    * - partition layout
      - the closed layout
      - 794 cells added, 20 removed, 118 resized, 36 placed again, 1,708
-       nets routed again; every other cell locked in place
+       nets routed again; every other cell locked in place (runs record
+       *Late change*)
    * - partition clock latency, slow / fast
      - 1.187 / 0.476 ns
      - 1.225 / 0.489 ns; the top's tree needed no change for it

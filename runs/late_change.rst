@@ -206,3 +206,33 @@ The sign-off's slack group with the flow platform's older Liberty 0.1.3
 build of commit 0a2f11c: ``pur_group_eco`` +0.318 / +0.107 ns and
 ``pur_top_eco`` +0.462 / +0.094 ns setup / hold, against the frozen
 build's +0.346 / +0.100 and +0.462 / +0.094 ns (runs record *Closure*).
+
+The top's frozen comparison, tried again
+----------------------------------------
+
+``pur_top_eco``'s ``[frozen]`` table was tried again with the frozen top's
+layout as its start and outline, ports, pins, pin order and placement
+kept, in the working build of commit cb4df8d, ``--only frozen``:
+
+::
+
+   start = "build/pur_top/final.def":  error run: frozen.start is the final layout itself
+   start = "build/pur_top/final.odb":  error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+The check refuses a start whose DEF equals the final one, and the change
+leaves the top's layout the same to the byte; it can't read the flow's
+database either. The table keeps ports, netlist and clock tree from the
+frozen netlist and says why in its ``reason``; ``make eco-top-unchanged``
+stands in for the layout comparison, and ``signoff/pending`` lists the
+item as the tool row ``top_eco_frozen_layout``.
+
+The change's own target
+-----------------------
+
+``signoff/pur_group_eco.toml`` adds the goal that the workload run on the
+patched RTL keeps 248 accepted events per 1,000 cycles or more at the
+partition, which the frozen partition's limits leave to the top. A run of
+``--only bench,goals`` in the working build of commit 0cb5405 measured
+249.9 and passed that item (its other item, the die area, needs the
+layout checks and was not measured there).
+
