@@ -11,7 +11,8 @@ handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-han
 
 # Levels that a row of signoff/pending concerns. The others are held to the
 # release bars, under which nothing may be open; the top's global route
-# (pending row top_global_route) keeps both tops off them.
+# (row top_global_route) keeps both tops off them, and the ECO top's frozen
+# comparison (row top_eco_frozen_layout) pur_top_eco too.
 SIGNOFF_LEVELS := pur_group pur_top pur_group_eco pur_top_eco
 SIGNOFF_OPEN_LEVELS := pur_top pur_top_eco
 signoff_release = $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),,--release)
