@@ -241,7 +241,17 @@ diagnosis.
      - 0
      - 259,477 / 997,628
      - *Closure*
-   * - clean make signoff of release 1.0 (commit d1a1c7b), both builds
+   * - clean make signoff of commit d1a1c7b, both builds (repeated on d4e5e12)
+     - all four
+     - SIGNOFF PASS at every level, own checks pass
+     - +0.102 / +0.260 / +0.113 / +0.260
+     - 0
+     - +0.090 / +0.077 / +0.087 / +0.077
+     - 484 (both tops)
+     - 0
+     - 259,477 / 997,628 / 273,426 / 997,628
+     - *Release*
+   * - clean make signoff of release 1.0 (commit d4e5e12), both builds
      - all four
      - SIGNOFF PASS at every level, own checks pass
      - +0.102 / +0.260 / +0.113 / +0.260

@@ -104,14 +104,17 @@ slow-corner setup and fast-corner hold by the flow's extraction:
 The frozen comparison
 ---------------------
 
-Each level's sign-off configuration has a ``[frozen]`` table against the
-frozen layout that keeps the outline, the ports, the pins with their
-order, and the placement of every cell, the SRAMs among them. The
-partition's table (``signoff/pur_group_eco_frozen.toml``, written by
-``make eco-frozen``) lists as exceptions the 20 gates that the patched
-netlist no longer uses, which were removed, and the 36 cells that the
-change's repair resized, which were placed again. The top keeps every
-cell without exception.
+The partition's sign-off configuration has a ``[frozen]`` table against
+the frozen layout that keeps the outline, the ports, the pins with their
+order, and the placement of every cell, the SRAMs among them. Its
+exceptions (``signoff/pur_group_eco_frozen.toml``, written by ``make
+eco-frozen``) are the 20 gates that the patched netlist no longer uses,
+which were removed, and the 36 cells that the change's repair resized,
+which were placed again. The top's table keeps ports, netlist and clock
+tree against the frozen top's netlist, since the check refuses the frozen
+top's DEF as a start (below); ``make eco-top-unchanged`` finds the two
+routed DEFs the same, so outline, pins, their order and every placement,
+the SRAMs and partitions among them, are unchanged.
 
 Sign-off
 --------

@@ -1,21 +1,19 @@
 Release
 =======
 
-Release 1.0 is commit d1a1c7b, tagged ``v1.0``. It holds the frozen build
+Release 1.0 is commit d4e5e12, tagged ``v1.0``. It holds the frozen build
 (RTL of commit 710ba42, flow scripts of commit b384269) and the late
 change of runs record *Late change*.
 
 The run
 -------
 
-One ``make signoff SIGNOFF_CORES=12`` on a fresh clone of d1a1c7b, with
+One ``make signoff SIGNOFF_CORES=12`` on a fresh clone of d4e5e12, with
 an empty ``build/`` and an empty home, beside the locked limits so that the
 sign-off's ``lock`` check compares them. It rebuilt both builds from the
 RTL to GDS and their hand-off views, ran the sign-off command at every
 level (the partitions with ``--release``), then the own checks on both
-builds. Exit 0 after 4,050 s. A first clone, placed where the locked
-limits could not be seen, gave ``lock`` as not applicable; it was stopped
-and the run repeated beside them.
+builds. Exit 0 after 3,356 s.
 
 Verdict lines, as printed::
 
@@ -26,10 +24,12 @@ Verdict lines, as printed::
    signoff: the command and the own checks ran clean
 
 ``pur_group`` and ``pur_group_eco`` ran under the release bars; both tops
-ran without them, since the open item ``top_global_route`` in
-``signoff/pending`` concerns the top. A ``--release`` run of ``pur_top``
-on the working build of commit 656a47a also passed (31 passed); it is not
-part of the release.
+ran without them, since the open items in ``signoff/pending`` concern
+them: the global route (``top_global_route``) both, and the frozen layout
+comparison (tool row ``top_eco_frozen_layout``) ``pur_top_eco``.
+``pur_group_eco``'s goals gave ``die_area_um2`` 9.961e+05 (at most
+9.961e+05) and the change's own ``bench_events_per_kcycle`` 249.9 (at
+least 248).
 
 Own checks, as printed::
 
@@ -60,6 +60,23 @@ Own checks, as printed::
 
 (The flat timing lines are cut after the crossings; the clock arrivals
 that follow them are in ``doc/integration.rst``.)
+
+An earlier run
+--------------
+
+The same ``make signoff`` first ran on commit d1a1c7b, with the same
+verdict lines, the same figures and exit 0 after 4,050 s. A read-back
+then found that ``pur_top_eco``'s ``[frozen]`` table gave no reason for
+keeping less than outline, pins with their order and macro placement, and
+that the change had no sign-off target of its own (runs record *Late
+change*). The table's reason, the tool row, the partition's goal and
+three mends that leave every output the same (the ECO script's
+procedures, the tests' shared counting, one declaration of the final
+parasitics) followed, and the release run was made again on d4e5e12.
+Before that, a clone placed where the locked limits could not be seen
+gave ``lock`` as not applicable; it was stopped.
+A ``--release`` run of ``pur_top`` on the working build of commit 656a47a
+passed (31 passed); it is not part of the release.
 
 Figures
 -------
@@ -98,19 +115,21 @@ Figures
      - 0.261%
      - 43,502
 
-Every figure equals that of the working build and of the earlier clean
-run of the frozen build (runs record *Closure*), and the sign-off's
-``record`` check found them equal to ``runs/signoff.csv``.
+Every figure equals that of the working build, of the run on d1a1c7b and
+of the earlier clean run of the frozen build (runs record *Closure*), and
+the sign-off's ``record`` check found them equal to ``runs/signoff.csv``.
 
 The frozen comparison
 ---------------------
 
-``pur_group_eco`` against the frozen partition: outline, ports, pins, pin
+In the release run, ``pur_group_eco`` against the frozen partition: outline, ports, pins, pin
 order and placement 0 changes each, with the ``[frozen]`` table allowing 56
 placement changes (the 20 removed gates and 36 resized cells placed
 again), and 0 listed names that match no change. ``pur_top_eco`` against
 the frozen top's netlist: ports, netlist and clock tree 0 changes each;
-``make eco-top-unchanged`` found the two routed DEFs the same.
+``make eco-top-unchanged`` found the two routed DEFs the same, which
+stands in for the layout comparison that the sign-off refuses (tool row
+``top_eco_frozen_layout``).
 
 Not in the run
 --------------
