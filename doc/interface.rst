@@ -130,7 +130,8 @@ The derivation is in the plan, section *Resets*.
        events, the event buffers, the spectrum queues and the timestamp.
        ``evt_valid`` is low from the reset's action until an event is
        ready after it. The spectrum bins keep their values, except that an
-       increment in flight may be lost. The AXI slave keeps running: it
+       increment, write or clear in flight may be lost, and no other word
+       changes. The AXI slave keeps running: it
        holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
        while the core domain is in reset, and an access that it accepted
        before the reset and has not answered is answered with SLVERR.

@@ -58,7 +58,7 @@ Units
      - ADC input registers of one group, in the west strip
    * - ``pur_event_path``
      - top
-     - ``pur_sum_tree``, ``pur_event_pending``, four ``pur_event_writer``, ``pur_event_merge``, ``pur_spectrum``
+     - ``pur_sum_tree``, ``pur_event_pending``, four ``pur_event_writer``, ``pur_event_merge``, ``pur_spectrum`` with four ``pur_spectrum_bank``
    * - ``pur_livetime``, ``pur_timestamp``
      - top
      - counters, snapshots, live-interval tag, cycle counter
@@ -234,12 +234,85 @@ its event in a head register is the window of at most ``2 x 64 + 63 =
 191`` samples (382 cycles), plus the pending and writer pipeline and a
 writer queue of ``LANES`` events (8 cycles), which is well under 512.
 
+Spectrum
+--------
+
 The spectrum increments one bin per committed event by read, hold, add
 and write on a single-port 256x64 SRAM, four cycles in all. The queues
 hold ``LANES`` events for each group and are served in round-robin order.
 At the bound ``2k + g >= 8 LANES`` samples, the 16 lanes commit at most
 16 events per 64 cycles, exactly one per four cycles, so a legal setting
 never fills a queue.
+
+The engine (``pur_spectrum``) holds the queues, the bin mapping, the
+round-robin choice, the four-cycle frame and the waiting bus access. It
+does no arithmetic on bin values. Each bank has a slice
+(``pur_spectrum_bank``) beside its macro, which holds the memory
+controls, the capture register of the read word, an incrementer for each
+32-bit half and the answer register. The engine sends a slice a command
+for the next cycle, and the slice registers it into the macro's inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command field
+     - Width
+     - Meaning
+   * - ``command_read``, ``command_write``, ``command_increment``, ``take``
+     - 1 each, per bank
+     - read the word, write ``command_data`` to the half, write the incremented half, answer the bus from the captured word
+   * - ``command_word``
+     - 8, per pair
+     - memory word, bin bits 9:1
+   * - ``command_high``
+     - 1, per pair
+     - half, bin bit 0
+   * - ``command_data``
+     - 32, per pair
+     - bus write data, zero for a clear
+
+The frame runs in four phases, and each bank takes at most one command in
+a phase. The memory acts at the end of the cycle after the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Command
+     - Memory, one cycle later
+   * - 3
+     - increment read of the chosen bin's word; bus answer (``take``)
+     - read, captured beside the macro at the end of phase 1
+   * - 0
+     - bus read or write of a waiting access
+     - read, captured at the end of phase 2, or write
+   * - 1
+     - clear of the word just read, with read-clear set
+     - write of zero to the bus half
+   * - 2
+     - increment write of the captured half plus one, saturating
+     - write of the increment's half
+
+Each slice computes both halves' increments from its capture register, one
+beside each half's pins, and the write mask passes only the commanded
+half. The other half's result is never written. A slice answers a bus read
+with the commanded half of its capture register for one cycle and with
+zero otherwise, and the engine joins the four answers by OR, first within
+each pair. The answer reaches ``pur_top_regs`` in the same cycle as
+``sp_done``, as in the design with one shared datapath, so every latency
+at the ports is unchanged. The fields shared by the two banks of a pair
+are zero while the pair has no command, which keeps a pair's nets still
+while the other pair works.
+
+An access to either bin of the word that an increment holds waits until
+the increment has written it, and an increment of the word that a waiting
+access wants is held back one frame, so neither can starve the other.
+Both rules live in the engine, which compares bin addresses only.
+
+The bins' data therefore never leaves its bank's channel, except for the
+32-bit answer of a bus read. Only the command fields and the answers run
+between the channels and the engine.
+
 
 Memories
 --------
@@ -307,10 +380,13 @@ and registers east of it, and the event port and AXI4-Lite pins on the
 east edge. The eight top SRAMs stand flush with the east edge in two
 stacks at the north and south ends. Each stack is two face-to-face pairs
 with one macro of each pair mirrored, so the two pin edges of a pair share
-one channel of about 90 um, which holds the capture flip-flops, the hold
-delay cells and the spectrum's read-modify-write datapath. The SRAMs leave
-a corridor of 130 to 210 um on their west side for the lane buses of
-groups 0 and 3. Inside a partition, two delay-line SRAMs lie along its
+one channel of about 90 um. An event pair's channel holds the capture
+flip-flops and write registers of its two writers. A spectrum pair's
+channel holds the two slices of its banks, each along its own macro's pin
+edge. The engine stands between the event stack, whose writers feed its
+queues, and the spectrum stack. The SRAMs leave a
+corridor of 130 to 210 um on their west side for the lane buses of groups
+0 and 3. Inside a partition, two delay-line SRAMs lie along its
 north edge and two along its south edge with pins facing inward, and the
 lane logic fills the band between them.
 
