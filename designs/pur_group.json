@@ -37,6 +37,7 @@
       "rtl/pur_event_writer.sv",
       "rtl/pur_event_merge.sv",
       "rtl/pur_spectrum.sv",
+      "rtl/pur_spectrum_bank.sv",
       "rtl/pur_sram_1p.sv",
       "rtl/pur_livetime.sv",
       "rtl/pur_counter.sv",

@@ -20,6 +20,7 @@
     "build/eco/src/rtl/pur_event_writer.sv",
     "build/eco/src/rtl/pur_event_merge.sv",
     "build/eco/src/rtl/pur_spectrum.sv",
+    "build/eco/src/rtl/pur_spectrum_bank.sv",
     "build/eco/src/rtl/pur_sram_1p.sv",
     "build/eco/src/rtl/pur_livetime.sv",
     "build/eco/src/rtl/pur_counter.sv",

@@ -25,6 +25,7 @@ module pur_spectrum
   localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int BANKS = 4;
   localparam int WORD_W = BIN_W - 3;
+  localparam int PAIRS = BANKS / 2;
 
   // Queue sums, one queue per group
   logic [SUM_W-1:0]   queue_sum [GROUPS][LANES];
@@ -206,111 +207,97 @@ module pur_spectrum
     end
   end
 
-  // Register memory controls, one set per macro
-  logic [BANKS-1:0] bank_read;
-  logic [BANKS-1:0] bank_write;
-  logic [7:0]       bank_address [BANKS];
-  logic [31:0]      bank_data [BANKS];
-  logic [BANKS-1:0] bank_high;
-  logic [BANKS-1:0] bank_low;
-  logic [63:0]      bank_capture [BANKS];
-  logic [31:0]      increment_value;
-  logic [31:0]      increment_next;
+  // Command the banks, one memory access per cycle each
+  logic [BANKS-1:0] command_read;
+  logic [BANKS-1:0] command_write;
+  logic [BANKS-1:0] command_increment;
+  logic [BANKS-1:0] take;
+  logic [7:0]       command_word;
+  logic             command_high;
+  logic [31:0]      command_data;
 
-  // Increment the held half, saturating
   always_comb begin
-    logic [63:0] word;
-    word = bank_capture[increment_bin[BIN_W-1:BIN_W-2]];
-    increment_value = increment_bin[0] ? word[63:32] : word[31:0];
-    increment_next = (increment_value == '1) ? increment_value : increment_value + 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      // increment read in cycle 3, bus access in cycle 0, clear in cycle 1,
+      // increment write in cycle 2
+      command_read[b] = (phase == 2'd3 && increment_start && next_bin[BIN_W-1:BIN_W-2] == 2'(b))
+                        || (bus_go && !bus_write && bus_bin[BIN_W-1:BIN_W-2] == 2'(b));
+      command_write[b] = (bus_go && bus_write && bus_bin[BIN_W-1:BIN_W-2] == 2'(b))
+                         || (phase == 2'd1 && bus_active && !bus_write && bus_clear
+                             && bus_bin[BIN_W-1:BIN_W-2] == 2'(b));
+      command_increment[b] = phase == 2'd2 && increment_active && increment_bin[BIN_W-1:BIN_W-2] == 2'(b);
+      take[b] = phase == 2'd3 && bus_active && !bus_write && bus_bin[BIN_W-1:BIN_W-2] == 2'(b);
+    end
+    case (phase)
+      2'd2: begin
+        command_word = increment_bin[WORD_W:1];
+        command_high = increment_bin[0];
+      end
+      2'd3: begin
+        command_word = next_bin[WORD_W:1];
+        command_high = bus_bin[0];
+      end
+      default: begin
+        command_word = bus_bin[WORD_W:1];
+        command_high = bus_bin[0];
+      end
+    endcase
+    command_data = (phase == 2'd0) ? bus_wdata : '0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_read <= '0;
-      bank_write <= '0;
-      bank_high <= '0;
-      bank_low <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        bank_address[b] <= '0;
-        bank_data[b] <= '0;
-      end
-    end else begin
-      bank_read <= '0;
-      bank_write <= '0;
-      for (int b = 0; b < BANKS; b++) begin
-        case (phase)
-          // increment read
-          2'd3: begin
-            if (increment_start && next_bin[BIN_W-1:BIN_W-2] == 2'(b)) begin
-              bank_read[b] <= 1'b1;
-              bank_address[b] <= next_bin[WORD_W:1];
-            end
-          end
-          // bus read or write
-          2'd0: begin
-            if (bus_go && bus_bin[BIN_W-1:BIN_W-2] == 2'(b)) begin
-              bank_read[b] <= !bus_write;
-              bank_write[b] <= bus_write;
-              bank_address[b] <= bus_bin[WORD_W:1];
-              bank_data[b] <= bus_wdata;
-              bank_high[b] <= bus_bin[0];
-              bank_low[b] <= !bus_bin[0];
-            end
-          end
-          // clear after a bus read
-          2'd1: begin
-            if (bus_active && !bus_write && bus_clear && bus_bin[BIN_W-1:BIN_W-2] == 2'(b)) begin
-              bank_write[b] <= 1'b1;
-              bank_data[b] <= '0;
-            end
-          end
-          // increment write
-          default: begin
-            if (increment_active && increment_bin[BIN_W-1:BIN_W-2] == 2'(b)) begin
-              bank_write[b] <= 1'b1;
-              bank_address[b] <= increment_bin[WORD_W:1];
-              bank_data[b] <= increment_next;
-              bank_high[b] <= increment_bin[0];
-              bank_low[b] <= !increment_bin[0];
-            end
-          end
-        endcase
-      end
+  // Give each pair of banks its own copy of the shared fields, zero while
+  // the pair has no command. Each copy then stays in its own pair channel,
+  // and no wide net reaches both.
+  logic [7:0]  pair_word [PAIRS];
+  logic        pair_high [PAIRS];
+  logic [31:0] pair_data [PAIRS];
+
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic active;
+      active = |(command_read[2*p +: 2] | command_write[2*p +: 2]
+                 | command_increment[2*p +: 2] | take[2*p +: 2]);
+      pair_word[p] = active ? command_word : '0;
+      pair_high[p] = active && command_high;
+      pair_data[p] = active ? command_data : '0;
     end
   end
 
-  // Instantiate the memories, bins 512b to 512b + 511 in macro b
+  // Put a slice beside each macro, bins 512b to 512b + 511 in bank b
+  logic [31:0] take_data [BANKS];
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [63:0] read_data;
-
-    pur_sram_1p u_bank (
-      .clk        (clk),
-      .read       (bank_read[b]),
-      .write      (bank_write[b]),
-      .address    (bank_address[b]),
-      .write_data ({bank_data[b], bank_data[b]}),
-      .write_mask ({{32{bank_high[b]}}, {32{bank_low[b]}}}),
-      .read_data  (read_data)
+    pur_spectrum_bank u_bank (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .command_read      (command_read[b]),
+      .command_write     (command_write[b]),
+      .command_increment (command_increment[b]),
+      .command_word      (pair_word[b / 2]),
+      .command_high      (pair_high[b / 2]),
+      .command_data      (pair_data[b / 2]),
+      .take              (take[b]),
+      .take_data         (take_data[b])
     );
-
-    // Capture beside the macro, with no logic in between
-    always_ff @(posedge clk) begin
-      bank_capture[b] <= read_data;
-    end
   end
 
-  // Answer the bus in cycle 3
+  // Answer the bus in the cycle after cycle 3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sp_done <= 1'b0;
-      sp_rdata <= '0;
     end else begin
       sp_done <= phase == 2'd3 && bus_active;
-      if (phase == 2'd3 && bus_active && !bus_write) begin
-        sp_rdata <= bus_bin[0] ? bank_capture[bus_bin[BIN_W-1:BIN_W-2]][63:32]
-                               : bank_capture[bus_bin[BIN_W-1:BIN_W-2]][31:0];
-      end
+    end
+  end
+
+  // Join the answers of each pair first, then the two pairs
+  logic [31:0] pair_answer [PAIRS];
+
+  always_comb begin
+    sp_rdata = '0;
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_answer[p] = take_data[2 * p] | take_data[2 * p + 1];
+      sp_rdata = sp_rdata | pair_answer[p];
     end
   end
 
