@@ -20,6 +20,7 @@ help:
 	@echo "make LEVEL-equiv | -equiv-final | -check-flow"
 	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
+	@echo "make spectrum-crossings [CROSSINGS_DB=FILE]"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -48,6 +49,17 @@ include eco/eco.mk
 # its netlist; the own checks and the hand-off read them
 $(foreach level,pur_group pur_top pur_group_eco pur_top_eco,$(foreach corner,slow fast,\
 	$(eval $(BUILD)/$(level)/parasitics/final_$(corner).spef: $(BUILD)/$(level)/final.odb)))
+# Spectrum nets between the pair channels and out of the stack, on the
+# routed top or on another top database named by CROSSINGS_DB
+CROSSINGS_DB ?= $(BUILD)/pur_top/final.odb
+.PHONY: spectrum-crossings
+spectrum-crossings: $(CROSSINGS_DB)
+	mkdir -p $(BUILD)/crossings
+	CROSSINGS_DB=$(CROSSINGS_DB) CROSSINGS_OUT=$(BUILD)/crossings/pur_top.txt \
+	CROSSINGS_TECH_LEF=$(word 1,$(PLATFORM_LEFS)) \
+	CROSSINGS_LEFS="$(pur_top_LEFS)" \
+	$(PNR_RUN) scripts/spectrum_crossings.tcl
+
 include tools/targets.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk

@@ -301,8 +301,8 @@ zero otherwise, and the engine joins the four answers by OR, first within
 each pair. The answer reaches ``pur_top_regs`` in the same cycle as
 ``sp_done``, as in the design with one shared datapath, so every latency
 at the ports is unchanged. The fields shared by the two banks of a pair
-are zero while the pair has no command, which keeps a pair's nets still
-while the other pair works.
+are zero while the pair has no command, so that a pair's command nets
+stay still while the other pair works.
 
 An access to either bin of the word that an increment holds waits until
 the increment has written it, and an increment of the word that a waiting
@@ -311,7 +311,9 @@ Both rules live in the engine, which compares bin addresses only.
 
 The bins' data therefore never leaves its bank's channel, except for the
 32-bit answer of a bus read. Only the command fields and the answers run
-between the channels and the engine.
+between the channels and the engine. The 64-bit capture buses, which had
+all met at one shared datapath, are gone from the wires between the
+channels.
 
 
 Memories
@@ -384,7 +386,32 @@ one channel of about 90 um. An event pair's channel holds the capture
 flip-flops and write registers of its two writers. A spectrum pair's
 channel holds the two slices of its banks, each along its own macro's pin
 edge. The engine stands between the event stack, whose writers feed its
-queues, and the spectrum stack. The SRAMs leave a
+queues, and the spectrum stack.
+
+The table counts the signal nets of the routed top that have pins in
+both spectrum pairs (each pair bounded by its two macros and their
+channel), and those with pins both inside and outside the spectrum stack
+(``make spectrum-crossings``). The release 1.0 figures come from its
+clean build. The placer puts the gates that form each pair's fields and
+join the answers inside the channels, so the shared command and answer
+nets still reach both pairs, mostly on Metal5 and TopMetal1 over the
+banks, where the macros leave every track free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - One shared datapath (release 1.0)
+     - A slice per bank
+   * - between the two spectrum pairs
+     - 197
+     - 125
+   * - between the spectrum stack and the top region
+     - 281
+     - 171
+   * - of these, clock nets
+     - 7 and 37
+     - 7 and 16 The SRAMs leave a
 corridor of 130 to 210 um on their west side for the lane buses of groups
 0 and 3. Inside a partition, two delay-line SRAMs lie along its
 north edge and two along its south edge with pins facing inward, and the
