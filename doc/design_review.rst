@@ -297,3 +297,113 @@ which passes at both levels on the ECO build.
        and on lanes 11 and 12, where the keeper commits its sum as the
        exception says, and again with the claimed lane enabled, where
        the start's trigger taints the keeper's event and nothing commits
+
+Spectrum slices review
+----------------------
+
+The change that gives each spectrum bank its own slice (plan,
+*Spectrum*) was reviewed by reading the requirements, the changed plan and
+the specification, with no part in the change. The cases were worked
+cycle by cycle on the plan's phase table, and the budgets recomputed.
+Nothing was simulated in the review. The fixes are in the plan and the
+specification. The bench is locked for this release, so no run was added,
+and a row that no existing run covers is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S13-1
+     - At k = 14, g = 4 (``2k + g`` = 32, legal), all 16 lanes commit into
+       one memory word at the highest rate, so every frame is used. An AXI
+       read of that word waits for the increment in flight, and the next
+       increment of the word is held back one frame, which then does none.
+       The queues never catch up, so after two such reads a queue
+       overflows and an event is counted in ``SPECTRUM_DROPS`` at a legal
+       setting, which the specification excluded. The rule is the same as
+       in release 1.0.
+     - medium
+     - The specification now states that each such access costs one frame
+       and that at the rate bound it can make a queue overflow. The engine
+       is unchanged.
+     - open: no bench run combines the highest commit rate with AXI
+       accesses to the busy word
+   * - S13-2
+     - In phase 3 an AXI read of bin 2m in bank 0 is answered while the
+       next increment reads bin 2n + 1 of the same pair. If the pair's half
+       field followed the increment, bank 0 would answer with bin 2m + 1.
+       The plan also allowed one command per bank in a phase, which the
+       same case with both bins in bank 0 breaks.
+     - medium
+     - The plan states that the half field carries the bus access's half
+       in every phase but 2, and that a bank can answer and take the
+       increment read in phase 3. The RTL does so.
+     - ``spectrum``: reads, writes and clears of a bin, its partner and
+       another word of the same bank in every cycle of an increment
+   * - S13-3
+     - The plan gave ``command_word`` as bin bits 9:1, nine bits for an
+       eight-bit field, and named no bank bits.
+     - low
+     - Bits 8:1 are the word and bits 10:9 the bank.
+     - ``spectrum`` and ``registers``, with equivalence of the netlist to
+       the RTL
+   * - S13-4
+     - At the fast corner the macros' 0.5 ns advance covers the data and
+       mask hold time and uncertainty (0.45 ns) by only 0.05 ns. A slice
+       register clocked 0.13 ns before the mean, with 5% OCV on 1 ns of
+       unshared clock, misses by about 0.01 ns.
+     - medium
+     - The plan says that the routed hold repair adds delay cells where a
+       slice register's own arrival needs them, and no longer that the
+       channels hold none.
+     - sign-off hold at the slow and fast corners at every macro pin
+   * - S13-5
+     - If the core reset cleared a slice's data register in time but its
+       write enable late, the macro would write zero into the half of an
+       increment in flight.
+     - low
+     - None needed. The reset's assertion is timed, and the paths through
+       the registers' clear pins into the macro's enables are timed
+       against its early clock. The plan says so.
+     - sign-off setup and recovery at the slow corner; bench run
+       ``resets``
+   * - S13-6
+     - A read with ``read_clear`` writes its zero at the end of phase 2.
+       A core reset at that edge clears the engine before the answer, so
+       the AXI slave answers SLVERR for a clear that took effect.
+     - low
+     - The specification's reset row now says that a write or a clearing
+       read answered with SLVERR may have taken effect.
+     - ``resets``: core reset in mid-traffic, with the spectrum read
+       across it
+   * - S13-7
+     - The far pair's command fields and answer reach its channel over the
+       near pair's banks or through the channel's west end, about 1.3 mm,
+       in one cycle with the engine's choice logic. The plan named no
+       route and no budget.
+     - low
+     - The plan's *Floorplan* section gives the measured nets and their
+       layers (Metal5 and TopMetal1 over the banks). Their timing is left
+       to sign-off.
+     - sign-off setup at the slow corner
+   * - S13-8
+     - Once a queue can overflow (S13-1), two commits of one group in one
+       cycle into a queue with one free entry count one bin and drop one
+       event, and neither document said which.
+     - low
+     - The specification states that events enter a queue in the order of
+       the group's event buffer, the lower lane first.
+     - open: no bench run overflows a spectrum queue
+
+The reviewer worked these cases and found that they held: an increment
+against an AXI read, write or clear of the same bin or its partner, an
+increment and a bus access to another word of the same bank in one frame,
+an access that arrives as its word's increment is chosen, starvation,
+saturation, the core reset in each phase, the answer path, the read path
+into the capture register, address hold, and the channel area of two
+slices.

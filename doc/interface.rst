@@ -131,7 +131,8 @@ The derivation is in the plan, section *Resets*.
        ``evt_valid`` is low from the reset's action until an event is
        ready after it. The spectrum bins keep their values, except that an
        increment, write or clear in flight may be lost, and no other word
-       changes. The AXI slave keeps running: it
+       changes. A write or a read with ``read_clear`` that is answered with
+       SLVERR may still have taken effect. The AXI slave keeps running: it
        holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
        while the core domain is in reset, and an access that it accepted
        before the reset and has not answered is answered with SLVERR.
@@ -528,8 +529,15 @@ increments bin 0 when ``S < 0``, else bin ``min(S >> SPECTRUM_CTRL.shift,
 ``LANES`` entries for each group, and the queues are served in
 round-robin order of groups, one increment per four cycles at most. A
 committed event that finds its queue full is not counted in the spectrum
-and is counted in ``SPECTRUM_DROPS``. A legal setting never fills a queue,
-since it allows at most 16 commits per ``2k + g`` samples.
+and is counted in ``SPECTRUM_DROPS``. Events of one group enter its
+queue in the order of its event buffer, the lower lane first for commits
+in the same cycle. A legal setting allows at most 16 commits per ``2k +
+g`` samples, so without AXI accesses to the spectrum no queue overflows.
+An AXI access to a word whose increment waits in the next frame holds that
+increment back one frame, and that frame does no increment. At ``2k + g =
+8 LANES`` samples with every lane committing at the highest rate, the
+queues never catch up on a lost frame, so such accesses can make a queue
+overflow and its events are counted in ``SPECTRUM_DROPS``.
 
 Bin ``b`` is the AXI word at ``0x8000 + 4b``. A read returns the bin. A
 write sets the bin to ``wdata``, so writing 0 clears it. With

@@ -263,16 +263,21 @@ for the next cycle, and the slice registers it into the macro's inputs.
      - read the word, write ``command_data`` to the half, write the incremented half, answer the bus from the captured word
    * - ``command_word``
      - 8, per pair
-     - memory word, bin bits 9:1
+     - memory word, bin bits 8:1 (bits 10:9 choose the bank)
    * - ``command_high``
      - 1, per pair
-     - half, bin bit 0
+     - half, bin bit 0 of the increment in phase 2 and of the bus access
+       in every other phase
    * - ``command_data``
      - 32, per pair
      - bus write data, zero for a clear
 
-The frame runs in four phases, and each bank takes at most one command in
-a phase. The memory acts at the end of the cycle after the command.
+The frame runs in four phases, and each bank takes at most one memory
+command in a phase. In phase 3 a bank can take the increment read and
+answer the bus (``take``) together, since the answer comes from the
+capture register and the read goes to the macro. The read reads the
+whole word, so ``command_high`` carries the bus access's half then. The
+memory acts at the end of the cycle after the command.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +312,15 @@ stay still while the other pair works.
 An access to either bin of the word that an increment holds waits until
 the increment has written it, and an increment of the word that a waiting
 access wants is held back one frame, so neither can starve the other.
-Both rules live in the engine, which compares bin addresses only.
+Both rules live in the engine, which compares bin addresses only. Each
+such wait costs the spectrum one frame, which the specification states.
+
+The slices take the core reset from the same synchronizer as the engine.
+Its assertion is timed, so a reset clears every slice register at one
+clock edge, and the paths through the registers' clear pins into the
+macro's enables are timed against the macro's early clock like any other
+input. A command registered before that edge either completes whole or
+not at all.
 
 The bins' data therefore never leaves its bank's channel, except for the
 32-bit answer of a bus read. Only the command fields and the answers run
@@ -359,8 +372,10 @@ the 1.03 ns hold time plus the 0.05 ns uncertainty, and delay cells placed
 beside the SRAM inputs make up the difference. The top's tree is deeper,
 so its SRAMs are fed 1.2 ns ahead of the registers' mean at the slow
 corner (0.5 ns at the fast corner). That covers data-in hold at both
-corners with the flip-flops' own clock-to-output, so the top's SRAM
-inputs need no delay cells and its pair channels hold none.
+corners with the flip-flops' own clock-to-output and about 0.05 ns to
+spare at the fast corner, so the top's SRAM inputs need few delay cells.
+The routed hold repair adds them where a slice register's own arrival
+leaves less, and sign-off checks hold at every macro pin at both corners.
 
 Floorplan
 ---------
