@@ -261,3 +261,33 @@ diagnosis.
      - 0
      - 259,477 / 997,628 / 273,426 / 997,628
      - *Release*
+   * - spectrum slice per bank (attempt 1)
+     - pur_top
+     - global route
+     - +0.429
+     - 0
+     - n/a
+     - 106
+     - n/a
+     - n/a
+     - *Spectrum slices*
+   * - write data and incrementer per half (attempt 2)
+     - pur_top
+     - global route
+     - +0.620
+     - 0
+     - n/a
+     - 89
+     - n/a
+     - n/a
+     - *Spectrum slices*
+   * - command fields per pair (attempt 3), to GDS
+     - pur_top
+     - GDS, flow extraction
+     - +0.201
+     - 0
+     - +0.067
+     - 68
+     - 0
+     - n/a
+     - *Spectrum slices*
