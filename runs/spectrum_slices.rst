@@ -109,3 +109,56 @@ gives 44,582 cells and 9,513 flip-flops (release 1.0: 43,502 cells), the
      - SHA-256 equal to release 1.0's clean build
    * - ECO top's DEF against the frozen top's
      - equal (7fd31082d64a7e82)
+
+Sign-off on the working build
+-----------------------------
+
+Whole sign-off runs on the working build, from the same layouts that the
+clean run rebuilds:
+
+::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS pur_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The first runs of both tops failed two checks, both expected from the
+change. ``levels`` found the partitions' reports older than
+``rtl/pur_spectrum.sv``, which the partitions' bench reads, and ``record``
+found the top's cell area, synthesized cells and timed endpoints more
+than 2% from release 1.0's. The partitions were signed off again, and the
+tops' figures recorded with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pur_top``
+     - Release 1.0
+     - Release 1.1
+   * - setup, slow corner
+     - +0.260 ns
+     - +0.384 ns
+   * - hold, fast corner
+     - +0.077 ns
+     - +0.034 ns
+   * - cell area
+     - 997,628 um2
+     - 1,022,716 um2
+   * - power, with four partitions
+     - 183.1 mW
+     - 183.6 mW
+   * - static drop, VDD
+     - 0.259%
+     - 0.391%
+   * - hold cells (flow)
+     - 1,016
+     - 1,816
+
+The worst hold path at sign-off runs from bank 3's write data register
+``data_low[6]`` to its macro's ``A_DIN[6]`` at the fast corner, the case
+of the review's row S13-4. The flow's SRAM hold step put 101 delay cells
+at the spectrum SRAM inputs and left none under 0.05 ns by its own
+extraction, against +0.034 ns at sign-off. About 400 of the added hold cells sit in
+front of the livetime counters, whose clock arrivals moved with the new
+placement; that cause was not traced further.

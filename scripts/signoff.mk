@@ -9,12 +9,11 @@ OWN_CHECKS := flat-timing scan-shift reset-x targets \
 .PHONY: handoff signoff
 handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-handoff
 
-# Levels that a row of signoff/pending concerns. The others are held to the
-# release bars, under which nothing may be open; the top's global route
-# (row top_global_route) keeps both tops off them, and the ECO top's frozen
-# comparison (row top_eco_frozen_layout) pur_top_eco too.
+# Every level is held to the release bars. A level that must be signed off
+# without them goes in SIGNOFF_OPEN_LEVELS with its reason. Both tops passed
+# whole release runs with the rows of signoff/pending in place.
 SIGNOFF_LEVELS := pur_group pur_top pur_group_eco pur_top_eco
-SIGNOFF_OPEN_LEVELS := pur_top pur_top_eco
+SIGNOFF_OPEN_LEVELS :=
 signoff_release = $(if $(filter $(1),$(SIGNOFF_OPEN_LEVELS)),,--release)
 
 # Build both levels of both builds to GDS and their hand-off views, sign off
