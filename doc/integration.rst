@@ -138,7 +138,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the clean ``make signoff`` of release 1.0 (README, runs record
+Figures of the clean ``make signoff`` of release 1.1 (README, runs record
 *Release*):
 
 .. list-table::
@@ -152,28 +152,28 @@ Figures of the clean ``make signoff`` of release 1.0 (README, runs record
    * - frozen
      - ``func`` slow
      - +0.033 ns
-     - +0.154 ns
-     - 2.790 / 3.022 / 3.220, 2.984 / 3.105 / 3.229 ns
+     - +0.187 ns
+     - 2.535 / 2.777 / 3.108, 2.776 / 2.899 / 2.996 ns
    * - frozen
      - ``func`` fast
-     - +2.097 ns
-     - +0.082 ns
-     - 1.046 / 1.119 / 1.239, 1.105 / 1.168 / 1.229 ns
+     - +2.145 ns
+     - +0.046 ns
+     - 0.947 / 1.022 / 1.126, 1.034 / 1.090 / 1.139 ns
    * - ECO
      - ``func`` slow
      - +0.052 ns
-     - +0.127 ns
-     - 2.790 / 3.022 / 3.220, 2.595 / 3.148 / 3.337 ns
+     - +0.163 ns
+     - 2.535 / 2.777 / 3.108, 2.387 / 2.941 / 3.105 ns
    * - ECO
      - ``func`` fast
-     - +2.085 ns
-     - +0.072 ns
-     - 1.046 / 1.119 / 1.239, 0.943 / 1.183 / 1.264 ns
+     - +2.137 ns
+     - +0.025 ns
+     - 0.947 / 1.022 / 1.126, 0.871 / 1.105 / 1.174 ns
 
-In ``shift`` both builds have at least +6.12 ns of setup and +0.072 ns of
-hold. No endpoint is unconstrained in any session. The worst paths lie
-inside the partitions; the paths that cross between the levels have at
-least +1.876 ns of setup and +0.105 ns of hold. The flat figures use the
+In ``shift`` both builds have at least +6.15 ns of setup and +0.025 ns of
+hold. No endpoint is unconstrained in any session. The paths that cross
+between the levels have at least +1.432 ns of setup and +0.113 ns of
+hold. The flat figures use the
 flow's extraction, which reads the partition's worst path about 0.07 ns
 slower than the sign-off's.
 

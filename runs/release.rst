@@ -1,6 +1,49 @@
 Release
 =======
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2fc51c2, tagged ``v1.1``. It changes the top alone:
+the spectrum's read-modify-write moved into a slice beside each bank
+(runs record *Spectrum slices*). One ``make signoff SIGNOFF_CORES=10`` ran
+on a fresh clone of 2fc51c2 beside the locked limits, with an empty
+``build/`` and an empty home. Two whole ``--release`` runs of the tops on
+the working build ran beside it for part of the time. Exit 0 after
+3,901 s.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.033 ns, TNS 0.000, hold +0.187 ns, unconstrained 0, ...: pass
+   func fast: setup +2.145 ns, TNS 0.000, hold +0.046 ns, unconstrained 0, ...: pass
+   func slow: setup +0.052 ns, TNS 0.000, hold +0.163 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.137 ns, TNS 0.000, hold +0.025 ns, unconstrained 0, ...: pass   (ECO build)
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, 7fd31082d64a7e82: pass
+   signoff: the command and the own checks ran clean
+
+The partitions ran under the release bars and the tops without them,
+since ``make signoff`` at 2fc51c2 still listed the tops as open. The
+release runs of both tops, on the working build whose top DEF and GDS
+equal this run's (SHA-256 7fd31082 and 620b78d0), printed::
+
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Both rows of ``signoff/pending`` were in place, so ``make signoff`` now
+holds every level to the release bars. The partitions' DEF and GDS of
+both builds equal release 1.0's (SHA-256 d542b5a9 and d3055b52 frozen,
+9ccf456b and 174fa7a9 ECO). A rehearsal of ``.ci/run`` on a clean clone
+of c2dee55, which holds every source and script of the release, passed in
+1,203 s.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit d4e5e12, tagged ``v1.0``. It holds the frozen build
 (RTL of commit 710ba42, flow scripts of commit b384269) and the late
 change of runs record *Late change*.
