@@ -291,3 +291,13 @@ diagnosis.
      - 0
      - n/a
      - *Spectrum slices*
+   * - clean make signoff of release 1.1 (commit 2fc51c2), both builds
+     - all four
+     - SIGNOFF PASS at every level, own checks pass
+     - +0.102 / +0.384 / +0.113 / +0.384
+     - 0
+     - +0.090 / +0.034 / +0.087 / +0.034
+     - 68 (both tops)
+     - 0
+     - 259,477 / 1,022,716 / 273,426 / 1,022,716
+     - *Release*
