@@ -246,8 +246,8 @@ module pur_spectrum
   end
 
   // Give each pair of banks its own copy of the shared fields, zero while
-  // the pair has no command. Each copy then stays in its own pair channel,
-  // and no wide net reaches both.
+  // the pair has no command, so that one pair's fields stay still while the
+  // other pair works
   logic [7:0]  pair_word [PAIRS];
   logic        pair_high [PAIRS];
   logic [31:0] pair_data [PAIRS];

@@ -48,8 +48,8 @@ proc inside {box x y} {
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# Sort every signal net by where its pins stand. A net on a macro pin
-# counts at the macro's side of the line.
+# Sort every signal net by where its pins stand, each pin at its own shape,
+# or at its cell's center where it has none
 set between_pairs 0
 set stack_to_region 0
 set between_pairs_clock 0
