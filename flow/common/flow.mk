@@ -28,9 +28,16 @@ LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_SDC=$($(1)_FLOW_SDC) FLOW_HOOKS=$(PNR_HO
 endef
 
 # $(call level_flow,LEVEL): the stages of one level. Before the call, the level sets
-# LEVEL_RTL, LEVEL_FLOW_SDC, LEVEL_SDC_FILES and LEVEL_LEFS (netlist summary).
+# LEVEL_RTL, LEVEL_FLOW_SDC, LEVEL_SDC_FILES and LEVEL_LEFS (netlist summary), and
+# may name its own scripts for the scan stitch, the clock tree and the placed
+# picture, with their inputs.
 define level_flow
 $(1)_DIR := $(BUILD)/$(1)
+$(1)_STITCH_SCRIPT ?= 6_scan_stitch
+$(1)_STITCH_INPUTS ?= flow/common/6_scan_stitch.tcl flow/common/scan_nets.tcl
+$(1)_CTS_SCRIPT ?= 9_cts
+$(1)_CTS_INPUTS ?= flow/common/9_cts.tcl flow/common/sram_clock.tcl
+$(1)_PLACED_PICTURE ?= flow/common/picture.tcl
 $(1)_COMMON := flow/common/init.tcl flow/$(1)/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/1_synth,$$($(1)_RTL) $$($(1)_SDC_FILES) $(SYNTH_SCRIPT) scripts/netlist_summary.py))
@@ -54,9 +61,9 @@ $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/5_global_place,$(BUILD)/$(1)/
 $(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/stamps/5_global_place
 	$$(call layout_stage,$(1),5_global_place)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/6_scan_stitch,$(BUILD)/$(1)/5_global_place.odb $$($(1)_COMMON) flow/common/6_scan_stitch.tcl flow/common/scan_nets.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/6_scan_stitch,$(BUILD)/$(1)/5_global_place.odb $$($(1)_COMMON) $$($(1)_STITCH_INPUTS)))
 $(BUILD)/$(1)/6_scan_stitch.odb: $(BUILD)/$(1)/stamps/6_scan_stitch
-	$$(call layout_stage,$(1),6_scan_stitch)
+	$$(call layout_stage,$(1),$$($(1)_STITCH_SCRIPT),6_scan_stitch)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/7_repair,$(BUILD)/$(1)/6_scan_stitch.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/7_repair.tcl))
 $(BUILD)/$(1)/7_repair.odb: $(BUILD)/$(1)/stamps/7_repair
@@ -67,9 +74,9 @@ $(BUILD)/$(1)/8_detail_place.odb: $(BUILD)/$(1)/stamps/8_detail_place
 	$$(call layout_stage,$(1),8_detail_place)
 $(BUILD)/$(1)/8_detail_place.def: $(BUILD)/$(1)/8_detail_place.odb
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/9_cts,$(BUILD)/$(1)/8_detail_place.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/9_cts.tcl flow/common/sram_clock.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/9_cts,$(BUILD)/$(1)/8_detail_place.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) $$($(1)_CTS_INPUTS)))
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/stamps/9_cts
-	$$(call layout_stage,$(1),9_cts)
+	$$(call layout_stage,$(1),$$($(1)_CTS_SCRIPT),9_cts)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/10_global_route,$(BUILD)/$(1)/9_cts.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/10_global_route.tcl))
 $(BUILD)/$(1)/10_global_route.odb: $(BUILD)/$(1)/stamps/10_global_route
@@ -104,10 +111,10 @@ $(BUILD)/$(1)/$(1)_%.latency: $(BUILD)/$(1)/$(1)_%.lib
 	test -s $$@
 
 # Picture of the placed level
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture,$(BUILD)/$(1)/8_detail_place.def flow/common/picture.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture,$(BUILD)/$(1)/8_detail_place.def $$($(1)_PLACED_PICTURE)))
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/stamps/picture
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/8_detail_place.def PICTURE=$$@ \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_DEF=$(BUILD)/$(1)/8_detail_place.def PICTURE=$$@ PICTURE_RESOLUTION=$$($(1)_PICTURE_RESOLUTION) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $$($(1)_PLACED_PICTURE) > $(BUILD)/$(1)/logs/picture.log 2>&1
 
 # Picture of the routed level, with the supply grid hidden
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/picture_routed,$(BUILD)/$(1)/final.def flow/common/routed_picture.tcl))

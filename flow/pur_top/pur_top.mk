@@ -32,24 +32,18 @@ pur_top_SDC_FILES := constraints/pur_top.flow.sdc constraints/pur_top.func.sdc c
 pur_top_VIEWS_STAGE ?= final
 
 pur_top_PICTURE_RESOLUTION := 1.5
-$(eval $(call level_flow,pur_top))
 
 # Stitch the top's chains by clock, and build its clock trees with aclk and the
-# partitions delayed to clk, with the level's own scripts. These replace the
-# recipes of the shared stages, so make warns of the overrides.
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/6_scan_stitch_top,$(BUILD)/pur_top/5_global_place.odb $(pur_top_COMMON) rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl flow/common/scan_nets.tcl))
-$(BUILD)/pur_top/6_scan_stitch.odb: $(BUILD)/pur_top/stamps/6_scan_stitch_top
-	$(call layout_stage,pur_top,../pur_top/6_scan_stitch,6_scan_stitch)
+# partitions delayed to clk, with the level's own scripts
+pur_top_STITCH_SCRIPT := ../pur_top/6_scan_stitch
+pur_top_STITCH_INPUTS := rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl flow/common/scan_nets.tcl
+pur_top_CTS_SCRIPT := ../pur_top/9_cts
+pur_top_CTS_INPUTS := flow/common/sram_clock.tcl flow/common/clock_balance.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl
 
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/9_cts_top,$(BUILD)/pur_top/8_detail_place.odb $(pur_top_COMMON) $(pur_top_SDC_FILES) flow/common/sram_clock.tcl flow/common/clock_balance.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl))
-$(BUILD)/pur_top/9_cts.odb: $(BUILD)/pur_top/stamps/9_cts_top
-	$(call layout_stage,pur_top,../pur_top/9_cts,9_cts)
+# Picture of the placed top with the supply grid hidden
+pur_top_PLACED_PICTURE := flow/common/routed_picture.tcl
 
-# Pictures of the placed and the routed top, with the supply grid hidden
-$(eval $(call content_stamp,$(BUILD)/pur_top/stamps/picture_placed,$(BUILD)/pur_top/8_detail_place.def flow/common/routed_picture.tcl))
-$(BUILD)/pur_top/pur_top_placed.png: $(BUILD)/pur_top/stamps/picture_placed
-	LEVEL=pur_top BUILD_DIR=$(BUILD)/pur_top PICTURE_DEF=$(BUILD)/pur_top/8_detail_place.def PICTURE=$@ PICTURE_RESOLUTION=1.5 \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/routed_picture.tcl > $(BUILD)/pur_top/logs/picture.log 2>&1
+$(eval $(call level_flow,pur_top))
 
 .PHONY: pur_top-pictures
 pur_top-pictures: $(BUILD)/pur_top/pur_top_placed.png $(BUILD)/pur_top/pur_top_routed.png
