@@ -20,7 +20,7 @@ help:
 	@echo "make LEVEL-equiv | -equiv-final | -check-flow"
 	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
-	@echo "make spectrum-crossings [CROSSINGS_DB=FILE]"
+	@echo "make spectrum-crossings [CROSSINGS_DB=FILE] | hold-cells [HOLD_BUILD=FOLDER] | test-hold-cells"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -59,6 +59,17 @@ spectrum-crossings: $(CROSSINGS_DB)
 	CROSSINGS_TECH_LEF=$(word 1,$(PLATFORM_LEFS)) \
 	CROSSINGS_LEFS="$(pur_top_LEFS)" \
 	$(PNR_RUN) scripts/spectrum_crossings.tcl
+
+# The top's hold cells counted by the endpoints that they serve, on the routed
+# top of this build or of another build folder named by HOLD_BUILD
+HOLD_BUILD ?= $(BUILD)
+.PHONY: hold-cells test-hold-cells
+hold-cells: $(HOLD_BUILD)/pur_top/final.odb
+	mkdir -p $(BUILD)/hold_cells
+	LEVEL=pur_top BUILD_DIR=$(HOLD_BUILD)/pur_top HOLD_OUT=$(BUILD)/hold_cells/$(notdir $(abspath $(HOLD_BUILD))).txt \
+	HOLD_CELLS=$(BUILD)/hold_cells/$(notdir $(abspath $(HOLD_BUILD))).list $(PNR_RUN) scripts/hold_cells.tcl
+test-hold-cells: $(BUILD)/pur_group/final.odb $(BUILD)/pur_top/final.odb
+	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/hold_cells_test.sh
 
 include tools/targets.mk
 include scripts/flat_timing.mk

@@ -32,6 +32,7 @@ ci-checks: ci-flow
 	$(MAKE) test-reset-x
 	$(MAKE) test-flat-timing
 	$(MAKE) test-targets
+	$(MAKE) test-hold-cells
 
 # Each level's last netlist against the RTL
 ci-equiv: ci-flow
