@@ -407,3 +407,76 @@ an access that arrives as its word's increment is chosen, starvation,
 saturation, the core reset in each phase, the answer path, the read path
 into the capture register, address hold, and the channel area of two
 slices.
+
+ADC strip review
+----------------
+
+The change that widens the ADC strip and moves the partition column east,
+with two-cut rail vias and the full TopMetal1 capacity in global routing
+(plan, *Floorplan* and *Power*), was reviewed by reading the requirements
+and the changed plan, with no part in the change. The reviewer also read
+the kit's technology LEF and cell Liberty for via resistance, cell sizes
+and limits. Nothing was run in the review. The rows below give the fix
+that followed and the run of release 1.2 that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S16-1
+     - The tie net of the strip registers' unused resets runs from the top
+       region through the 11.34 um end gaps to 228 loads, far over the
+       library's fanout of 8, and the plan counted it among the nets that
+       must pass the gaps.
+     - medium
+     - Each group's strip gets a tie cell of its own (plan, *ADC strip*),
+       so the tie net stays inside the strip, where the flow's load repair
+       buffers its 57 loads. The strip registers have a reset pin alone,
+       not the set and reset that the reviewer assumed, so the load is
+       half the reviewer's figure.
+     - sign-off ``electrical`` of ``pur_top``
+   * - S16-2
+     - A two-cut rail via stack has about 44 ohm (20 ohm a cut). Beside a
+       clock buffer that draws 0.18 mA it would drop about 4 mV, 22% of
+       the top's 18 mV share, against 1.3 mV for the stack as wide as the
+       strap.
+     - medium
+     - None in the plan. The sign-off's static drop of the top with two-cut
+       stacks is 0.356% (4.3 mV), against 0.391% with full-width stacks
+       in release 1.1, since each crossing's current is shared by the rails
+       on both sides of every strap.
+     - sign-off ``ir`` of ``pur_top``
+   * - S16-3
+     - The plan's *Outline* table gives the top region as 1,332.96 um wide
+       at 59.4%, and the *ADC strip* table gives 60.3% for the same region
+       and 61.7% for the new one, which do not agree.
+     - low
+     - The *Outline* table is the derivation from the first synthesis and
+       stays. The *ADC strip* table now says that its figures are the
+       floorplan script's, from the current netlist with flip-flops at
+       their scan twins' area and the strip's cells apart.
+     - the top's floorplan log
+   * - S16-4
+     - Moving the column moves the four partitions and every scan pin on
+       the north and south edges by 31.68 um, which a comparison with the
+       release 1.1 top would fail, and the top LEF that integration holds
+       changes. The scan pins did not need to move.
+     - low
+     - The ECO build is compared with the frozen build of the same
+       release, whose top it reuses, so its comparison holds. The scan
+       pins follow the corridor as before, and the integration notes give
+       their new span and say that the top's LEF changed in release 1.2.
+     - ``make eco-top-unchanged``; sign-off ``frozen`` of ``pur_top_eco``
+
+The reviewer worked these cases and found that they held: the boundary
+timing of the nearest and the farthest partition, since the tree moves
+with the top region's west edge; the veto loop, still five register steps
+against eight; the ADC inputs' setup and hold, with the strip register to
+partition pin wire longer by at most 31.68 um; the first top chain along
+the strip, about 770 flip-flops against 1,000; and the strip width's
+arithmetic.

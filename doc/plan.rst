@@ -107,6 +107,15 @@ partition's clock pin until that mean meets its own registers' mean, at
 the tree and again on the routed wires. ``aclk`` is delayed at its port
 the same way.
 
+The livetime counters enter the top's ``clk`` tree through one buffer at
+the center of their registers and clock gates, which the tree then
+reaches as one sink. A counter's count registers and its snapshot
+registers, behind gates of their own, then share the tree down to that
+buffer. In release 1.1 the tree split the counters between two sibling
+branches that arrived 0.1 ns apart at the fast corner and shared only two
+buffers, so every count-to-snapshot and scan path between them needed
+hold delay, about 830 cells in all.
+
 The lane registers that change once per sample are clocked through
 ``pur_clock_gate`` with the sample strobe as enable, so they see a 75 MHz
 gated clock. They are still timed at the full period. The four lane
@@ -383,9 +392,9 @@ Floorplan
 The die is a rectangle of width 1.6 times its height. The four partitions
 stand in a column along the west edge, group 0 at the south, with 10 um
 channels between them, since no signal crosses a channel. West of the
-column a strip of top rows, about 25 um wide, holds the ADC input
-registers and the ``adc_valid`` buffers beside each partition's ADC pins.
-Each partition has its ADC pins on its west edge and every other pin on
+column a strip of top rows holds each group's ADC input registers, their
+port buffers and antenna diodes, and the delay cells that the inputs need
+for hold, beside the partition's ADC pins. Each partition has its ADC pins on its west edge and every other pin on
 its east edge, with the lane pins at the north end of that edge. Groups 2
 and 3 are placed mirrored about the x-axis, so the lane pins of groups 1
 and 2 lie beside the die's horizontal center line and those of groups 0
@@ -426,11 +435,70 @@ banks, where the macros leave every track free.
      - 171
    * - of these, clock nets
      - 7 and 37
-     - 7 and 16 The SRAMs leave a
-corridor of 130 to 210 um on their west side for the lane buses of groups
-0 and 3. Inside a partition, two delay-line SRAMs lie along its
-north edge and two along its south edge with pins facing inward, and the
-lane logic fills the band between them.
+     - 7 and 16
+
+Over the SRAMs, which block Metal1 to Metal4, TopMetal1 is the only
+upright routing layer. Its 3.28 um pitch leaves two or three tracks in a
+7.2 um gcell, so global routing takes it at full capacity. A 15% cut, as
+on Metal4 and Metal5, rounds one of two tracks away, and in release 1.1 it
+left columns of a single track over the spectrum banks, where the nets
+between the engine and the southern pair's channel cross bank 0.
+
+The SRAMs leave a corridor of about 520 to 600 um on their west side for
+the lane buses of groups 0 and 3. Inside a partition, two delay-line SRAMs
+lie along its north edge and two along its south edge with pins facing
+inward, and the lane logic fills the band between them.
+
+ADC strip
+~~~~~~~~~
+
+The strip's width follows from the cells that it must hold level with
+each partition's ADC pins, so that their wires run straight across it.
+A group's 57 ADC pins span 176.4 um of the partition's west edge. Its 57
+registers measure 3,620 um2 as scan flip-flops at synthesis, and port
+buffers, diodes and the input hold cells bring a routed group to 1.8 times
+that (6,499 um2 in release 1.1). At a density of 65% over the pins' span
+the strip is 57.12 um wide, on the site grid. The floorplan script derives
+the width from these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - strip width
+     - 25.44 um
+     - 57.12 um
+   * - scan flip-flops a row
+     - 1
+     - 2
+   * - rows that a group's registers need
+     - 57 (215 um, against 176 um of pins)
+     - 29 (110 um)
+   * - partition column, west edge
+     - 25.44 um
+     - 57.12 um
+   * - top region east of the column, utilization as the floorplan
+       script measures it (current netlist, flip-flops as scan
+       flip-flops, strip cells apart)
+     - 1,332.96 um wide, 60.3%
+     - 1,301.28 um wide, 61.7%
+
+In release 1.1 a scan flip-flop (16.8 um wide) filled a row of the strip,
+so a group's registers stood about 20 um beyond each end of its pins and
+their outputs ran along the strip to the pins. Global routing left 46
+tracks of overflow there. The die, the ADC pins' places and their order,
+which follows the partition's pin order, are unchanged. The scan pins on
+the north and south edges, which follow the corridor, move east with the
+column by 31.68 um.
+
+The strip joins the top region only round the two ends of the column,
+through gaps of 11.34 um, since the channels carry no signal. The
+strip's clock, scan enable and scan chain pass there. Each group's strip
+has a tie cell of its own for its registers' unused reset inputs, which
+synthesis ties to the one cell of the whole top, so that tie net's
+buffers no longer run round the column into the strip.
 
 Power
 -----
@@ -442,6 +510,12 @@ TopMetal1 and carries power on TopMetal1 and TopMetal2. It joins the
 partitions from TopMetal2 and its own SRAMs through Metal5 straps over
 each macro. The static drops of the two levels add, so the 3% budget is
 shared out as 1.5% inside a partition and 1.5% in the top.
+
+The top's TopMetal1 straps join the Metal1 rails through stacked vias two
+cuts wide. A stack as wide as the 3 um strap covers six Metal2 and six
+Metal4 tracks in every row, which halved the upright routing capacity of
+each strap's column in the logic. Two cuts carry a rail's few microamperes
+with a negligible drop.
 
 Test
 ----
@@ -562,7 +636,9 @@ mostly because of the 3,264 flip-flops of the livetime counters and their
 snapshots and the 5,088 of the event path. The column height sets the die,
 since the top region fits at 59% against the 70% budget, and the die
 stays within 7 mm2 by 84,000 um2 (1.2%). The outline is frozen at RTL
-freeze and never grows.
+freeze and never grows. Release 1.2 moves the column 31.68 um east for a
+wider ADC strip (*ADC strip*), which leaves the top region 1,301.28 um
+wide inside the same die.
 
 The outline was frozen at RTL freeze with the figures below, each
 measured on the layouts of that commit by the run named (runs record

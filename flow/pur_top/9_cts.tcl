@@ -12,6 +12,50 @@ source flow/common/sram_clock.tcl
 set early_pins [sram_clock_pins]
 detach_sram_clocks $early_pins
 
+# Feed the livetime counters from one buffer at their center, so that the tree
+# reaches all of them through one branch. Split between two sibling branches,
+# a counter's count and snapshot registers saw the clock 0.1 ns apart at the
+# fast corner, and hold repair put several hundred cells between them.
+proc clock_entry {clock pattern cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [[$block findBTerm $clock] getNet]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || ![string match $pattern [[$iterm getInst] getName]]} continue
+        lappend sinks $iterm
+    }
+    if {![llength $sinks]} {
+        error "clock entry: no sink of $clock matches $pattern"
+    }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set name [string map {* {} . _} $pattern]clock_entry
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock entry: %d sinks of %s matching %s on %s at (%.1f, %.1f) um" \
+        [llength $sinks] $clock $pattern $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach {clock pattern} $clock_entries {
+    clock_entry $clock $pattern $clock_entry_cell
+}
+
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -49,17 +49,47 @@ proc driver_of {net} {
 
 set strip_cells {}
 foreach partition $partitions {
+    set group_cells {}
     foreach iterm [$partition getITerms] {
         if {![string match adc_* [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set driver [driver_of $net]
         if {$driver ne "NULL"} {
-            lappend strip_cells $driver
+            lappend group_cells $driver
+        }
+    }
+    dict set group_strip_cells $partition [lsort -unique $group_cells]
+    lappend strip_cells {*}$group_cells
+}
+set strip_cells [lsort -unique $strip_cells]
+
+# Give each group's strip a tie cell of its own for the registers' unused
+# resets. Synthesis ties them to the one cell that serves the whole top, whose
+# buffered net then ran round the column's ends into the strip.
+set tie_master [$db findMaster $strip_tie_cell]
+set tie_output [lindex [lmap mterm [$tie_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
+}] 0]
+set tied 0
+foreach partition $partitions {
+    set name [$partition getName]_strip_tie
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set tie_net [odb::dbNet_create $block $name]
+    [$tie findITerm $tie_output] connect $tie_net
+    foreach cell [dict get $group_strip_cells $partition] {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || [[$driver getMaster] getName] ne $strip_tie_cell} continue
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr tied
         }
     }
 }
-set strip_cells [lsort -unique $strip_cells]
+puts "floorplan: $tied strip register inputs moved to a tie cell in their own group's strip"
 
 # Measure the top's cells and SRAMs, each flop at its scan twin's area
 set event_srams {}
@@ -96,6 +126,22 @@ if {[llength $event_srams] != 4 || [llength $spectrum_srams] != 4} {
 }
 set event_srams [by_name $event_srams]
 set spectrum_srams [by_name $spectrum_srams]
+
+# Size the ADC strip so that each group's strip cells fit level with its ADC
+# pins. Port buffers, diodes and the input hold cells, which come later, add
+# the growth to the registers' area.
+set adc_pins_y {}
+foreach mterm [$partition_master getMTerms] {
+    if {![string match adc_* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    lappend adc_pins_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set adc_pins_y [lsort -real $adc_pins_y]
+set adc_span [expr {[lindex $adc_pins_y end] - [lindex $adc_pins_y 0]}]
+set group_strip_area [expr {$strip_area / [llength $partitions] * $strip_growth}]
+set strip_width [snap_up [expr {$group_strip_area / ($adc_span * $strip_density)}] $site_width]
+puts [format "floorplan: ADC pins over %.2f um, %.0f um2 of strip cells a group once grown, strip %.2f um wide" \
+    $adc_span $group_strip_area $strip_width]
 
 # Size the die from the partition column and the top region's utilization
 set column_height [expr {4 * $partition_height + 3 * $channel}]

@@ -9,7 +9,12 @@ set aspect_ratio 1.6
 set top_utilization 0.70
 set end_space 10.08
 set channel 10.08
-set strip_width 25.44
+# ADC strip, sized for its registers at this density once port buffers,
+# diodes and input hold cells have grown them by the factor given (6,499
+# against 3,620 um2 a group in the routed strip of release 1.1)
+set strip_density 0.65
+set strip_growth 1.8
+set strip_tie_cell sg13g2_tiehi
 set partition_halo 1.44
 
 # Top SRAMs in two stacks of face-to-face pairs along the east edge
@@ -36,6 +41,7 @@ set rail_width 0.44
 set strap_width 3.0
 set strap_pitch 60.48
 set strap_offset 12.0
+set rail_via_columns 2
 set cross_width 5.0
 set cross_pitch 60.48
 set cross_offset 30.0
@@ -75,6 +81,9 @@ set late_corners {slow fast}
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_cluster_size 8
 set tree_max_skew 0.15
+# Clock entries: clock, then the registers and gates that share one branch
+set clock_entries {clk u_livetime.*}
+set clock_entry_cell sg13g2_buf_8
 # Aim the SRAM clocks 0.7 ns ahead of the registers, so that about 0.5 ns is
 # left once routed, since the feed came out 0.15 to 0.25 ns later there
 set sram_clock_advance 1.2
@@ -96,8 +105,10 @@ set leaf_delay_rounds 4
 set sram_hold_cell sg13g2_dlygate4sd1_1
 set sram_hold_rounds 3
 
-# Global routing capacity cut by layer
-set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global routing capacity cut by layer. TopMetal1 keeps all of its two or
+# three tracks a gcell, since a cut rounds one of two away, and over the SRAMs
+# it is the only upright layer.
+set route_adjustments {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
