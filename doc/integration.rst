@@ -81,8 +81,15 @@ Pins and budgets
      - east
      - 6.7 ns input and output delay on ``aclk``
    * - ``scan_*``
-     - see the layout
+     - north and south, x from 2,035.12 to 2,531.92 um
      - 10 ns input and output delay in ``shift``
+
+Release 1.2 moved the partition column 31.68 um east for a wider ADC
+strip. The ADC pins keep their places and order, and the event, AXI4-Lite,
+clock and reset pins on the east edge are unchanged. The scan pins on the
+north and south edges follow the corridor west of the SRAMs, which now
+begins at x = 2,035.12 um (release 1.1: 2,003.44 um), so take the top's LEF
+of release 1.2 for their places.
 
 Inputs are timed with an ``sg13g2_buf_4`` driver, outputs with the loads
 of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).

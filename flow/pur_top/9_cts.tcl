@@ -39,7 +39,7 @@ proc clock_entry {clock pattern cell} {
     set y [expr {$y / [llength $sinks]}]
     set name [string map {* {} . _} $pattern]clock_entry
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root
     [$buffer findITerm X] connect $net
@@ -49,6 +49,10 @@ proc clock_entry {clock pattern cell} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # Keep the tree builder from copying the buffer, which splits the sinks
+    # between branches again
+    set_dont_touch [get_cells $name]
     puts [format "clock entry: %d sinks of %s matching %s on %s at (%.1f, %.1f) um" \
         [llength $sinks] $clock $pattern $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }

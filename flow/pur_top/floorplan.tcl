@@ -75,7 +75,7 @@ set tied 0
 foreach partition $partitions {
     set name [$partition getName]_strip_tie
     set tie [odb::dbInst_create $block $tie_master $name]
-    set tie_net [odb::dbNet_create $block $name]
+    set tie_net [odb::dbNet_create $block ${name}_high]
     [$tie findITerm $tie_output] connect $tie_net
     foreach cell [dict get $group_strip_cells $partition] {
         foreach iterm [$cell getITerms] {
