@@ -447,9 +447,10 @@ that followed and the run of release 1.2 that covers each.
        strap.
      - medium
      - None in the plan. The sign-off's static drop of the top with two-cut
-       stacks is 0.356% (4.3 mV), against 0.391% with full-width stacks
-       in release 1.1, since each crossing's current is shared by the rails
-       on both sides of every strap.
+       stacks is 0.409% (4.9 mV), against 0.391% with full-width stacks
+       in release 1.1 and the top's share of 1.5%, since each crossing
+       carries only the current of its rail's 30 um on either side of the
+       strap.
      - sign-off ``ir`` of ``pur_top``
    * - S16-3
      - The plan's *Outline* table gives the top region as 1,332.96 um wide

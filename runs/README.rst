@@ -301,3 +301,63 @@ diagnosis.
      - 0
      - 259,477 / 1,022,716 / 273,426 / 1,022,716
      - *Release*
+   * - strip from its cells, TopMetal1 at full capacity (attempt 1)
+     - pur_top
+     - global route
+     - +0.750
+     - 0
+     - n/a
+     - 9
+     - n/a
+     - n/a
+     - *Top routing*
+   * - rail vias two cuts wide (attempt 5)
+     - pur_top
+     - global route
+     - +0.610
+     - 0
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - *Top routing*
+   * - livetime clock entry (attempt 10), to GDS, sign-off slack
+     - pur_top
+     - GDS, sign-off slack
+     - +0.525
+     - 0
+     - +0.077
+     - 7
+     - 0
+     - n/a
+     - *Top routing*
+   * - strip tie cells with attempt 10 (attempt 12), to GDS, sign-off slack
+     - pur_top
+     - GDS, sign-off slack
+     - +0.465
+     - 0
+     - +0.055
+     - 5
+     - 0
+     - 1,017,090
+     - *Top routing*
+   * - row gap 15.36 um beside the SRAMs (attempt 14), to GDS
+     - pur_top
+     - GDS, flow extraction
+     - +0.181
+     - 0
+     - +0.081
+     - 4
+     - 0
+     - n/a
+     - *Top routing*
+   * - entry kept from copies, nets named apart (attempt 15, commit a932800), sign-off
+     - pur_top
+     - GDS, sign-off placement to ir
+     - +0.707
+     - 0
+     - +0.057
+     - 7
+     - 0
+     - 1,010,550
+     - *Top routing*
