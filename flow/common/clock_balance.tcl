@@ -120,7 +120,10 @@ proc block_arrivals {corner} {
 # Delay the clock pin of each partition whose registers would see clk more than
 # a margin before the top's registers, a cell at a time beside the pin. The tree
 # takes a partition's latency from its view's clock tree path, which is the
-# latest register's, so the partitions come out early by the rest.
+# latest register's, so the partitions come out early by the rest. A delay
+# cell that leaves a partition later than the margin, and later than it was
+# early, is taken out again, at once or on a later call, such as the one on
+# the routed wires.
 proc balance_blocks {margin cell most {estimate 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -134,23 +137,69 @@ proc balance_blocks {margin cell most {estimate 1}} {
         set cells 0
         lassign [center [[$inst findITerm clk] getBBox]] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+
+        # Take out earlier delay cells while the partition is late past the margin
+        set removed 0
+        while {$gap < -$margin} {
+            set driver [clock_pin_driver $inst]
+            if {$driver eq "NULL" || ![string match partition_clock_delay_* [$driver getName]]} break
+            $driver setDoNotTouch 0
+            remove_delay_cell $driver
+            incr removed
+            if {$estimate} {
+                detailed_placement
+                estimate_parasitics -placement
+            }
+            set gap [expr {$mean - [block_arrival $inst]}]
+        }
+
         while {$cells < $most && $gap > max($margin, $step / 2)} {
             incr count
             incr cells
-            set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
                 -buffer_name partition_clock_delay_$count -net_name partition_clock_delayed_$count]
             if {$estimate} {
                 detailed_placement
                 estimate_parasitics -placement
             }
             set before $gap
-            lassign [lindex [lsearch -index 0 -inline -all [block_arrivals slow] $inst] 0] inst arrival
-            set gap [expr {$mean - $arrival}]
+            set gap [expr {$mean - [block_arrival $inst]}]
             set step [expr {$before - $gap}]
+            if {$gap < -$margin && -$gap > $before} {
+                remove_delay_cell [$block findInst [get_full_name $buffer]]
+                incr cells -1
+                if {$estimate} {
+                    detailed_placement
+                    estimate_parasitics -placement
+                }
+                set gap [expr {$mean - [block_arrival $inst]}]
+                break
+            }
+            set_dont_touch $buffer
         }
-        puts [format "clock balance: %s registers %.3f ns before the top's mean behind %d delay cells" $name $gap $cells]
+        puts [format "clock balance: %s registers %.3f ns before the top's mean behind %d delay cells, %d taken out" \
+            $name $gap $cells $removed]
     }
     return $count
+}
+
+# Registers' arrival of one partition at the slow corner
+proc block_arrival {inst} {
+    lindex [lindex [lsearch -index 0 -inline -all [block_arrivals slow] $inst] 0] 1
+}
+
+# Instance that drives a partition's clock pin
+proc clock_pin_driver {inst} {
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
 # Take an inserted clock delay cell out again, its loads back on its input net
