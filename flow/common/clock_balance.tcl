@@ -122,9 +122,9 @@ proc block_arrivals {corner} {
 # takes a partition's latency from its view's clock tree path, which is the
 # latest register's, so the partitions come out early by the rest. A delay
 # cell that leaves a partition later than the margin, and later than it was
-# early, is taken out again, at once or on a later call, such as the one on
-# the routed wires.
-proc balance_blocks {margin cell most {estimate 1}} {
+# early, is taken out again, at once or, unless the caller keeps the cells
+# in place, on a later call such as the one on the routed wires.
+proc balance_blocks {margin cell most {estimate 1} {take_out 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -140,7 +140,7 @@ proc balance_blocks {margin cell most {estimate 1}} {
 
         # Take out earlier delay cells while the partition is late past the margin
         set removed 0
-        while {$gap < -$margin} {
+        while {$take_out && $gap < -$margin} {
             set driver [clock_pin_driver $inst]
             if {$driver eq "NULL" || ![string match partition_clock_delay_* [$driver getName]]} break
             $driver setDoNotTouch 0
