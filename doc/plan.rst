@@ -104,8 +104,10 @@ clock tree path is the latest register's, so it would feed the partition
 early. The partition's views session therefore also writes the mean
 latency from its clock pin to its registers, and the top delays each
 partition's clock pin until that mean meets its own registers' mean, at
-the tree and again on the routed wires. ``aclk`` is delayed at its port
-the same way.
+the tree and again on the routed wires. A delay cell that leaves a
+partition later than the margin of 0.05 ns, and later than it was early,
+is taken out again, at the tree or on the routed wires. ``aclk`` is
+delayed at its port the same way.
 
 The livetime counters enter the top's ``clk`` tree through one buffer at
 the center of their registers and clock gates, which the tree then

@@ -191,7 +191,8 @@ the nearest. Hold repair's buffers, the SRAM input delay cells and the
 buffers that hold repair turned into delay cells are counted apart; the
 clock cells of the tree's balancing are not hold cells. Release 1.0 is the
 clean build of tag ``v1.0``, release 1.1 that of ``v1.1``, and release 1.2
-the working build of commit a932800 (attempt 15).
+the working build of commit f004afd (attempt 15 with the partition
+clock fix below).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ the working build of commit a932800 (attempt 15).
    * - ADC inputs
      - 536
      - 449
-     - 330
+     - 329
    * - SRAM inputs
      - 9
      - 263 (101 SRAM delay cells)
@@ -211,19 +212,19 @@ the working build of commit a932800 (attempt 15).
    * - livetime counters
      - 77
      - 832
-     - 43
+     - 44
    * - partition ports
      - 45
      - 65
-     - 106
+     - 46
    * - others
      - 382
      - 288
-     - 159
+     - 164
    * - total
      - 1,049
      - 1,897
-     - 649
+     - 594
 
 The flow's log counted 1,715 hold buffers and 101 SRAM delay cells in
 release 1.1, which leaves out 18 buffers from earlier stages and the 63
@@ -251,8 +252,8 @@ every count-to-snapshot path shares the clock down to it. The tree builder
 may copy that buffer to split its load, which divides the counters again:
 with 1 copy (attempt 10) 147 livetime cells were left, with 8 copies
 (attempt 14) 465. The buffer is therefore kept from copies, and the
-livetime group fell from 832 to 43 cells. The other groups moved with the
-new tree and placement, the ADC inputs' 330 mostly at the port buffers
+livetime group fell from 832 to 44 cells. The other groups moved with the
+new tree and placement, the ADC inputs' 329 mostly at the port buffers
 that hold repair made into delay cells. The gain still depends on the
 placement: attempt 16, with the same entry and no copies but a wider row
 gap, kept 207 livetime cells, which was not traced further.
@@ -286,6 +287,27 @@ reference register in group 0 at 1.079 ns. The flow repaired hold to
 0.05 ns against the top's own mean, which the sign-off's top hold
 (+0.057 ns) follows. This was not mended in release 1.2.
 
+Partition clock means
+---------------------
+
+The first clean ``make signoff`` of the release (commit c42cc67) gave
+SIGNOFF PASS at all four levels, but its ``targets`` check failed on one
+line in each build:
+
+::
+
+   targets: FAIL clocks: pur_top slow, u_group1 registers in place less top registers (means): +0.234 ns
+   targets: FAIL clocks: pur_top slow, u_group1 registers in place less top registers (means): +0.276 ns   (ECO build)
+
+At the tree, each partition's clock pin had got one delay cell, which left
+group 1 0.107 ns after the top's register mean by the placement estimate,
+and on the routed wires 0.167 ns after it. The balancing step could only add
+cells. It now takes out a delay cell that leaves a partition later than
+the margin of 0.05 ns and later than it was early, and does not keep a
+new cell that would. On the routed wires it took group 1's cell out, and
+the same check gave -0.018 ns (frozen) in the working build of commit
+f004afd. The global route is the same, since the change acts after it.
+
 Other checks on the new top
 ---------------------------
 
@@ -306,8 +328,10 @@ Working build of commit a932800:
        185.6 mW, drop 0.409%, no router violation (release 1.1: 55,782
        cells, 1,022,716 um2, 183.6 mW, 0.391%)
    * - sign-off ``slack`` with the flow platform's Liberty 0.1.3
-     - +0.574 / +0.079 ns setup / hold (release 1.0's top: +0.462 /
-       +0.094 ns)
+       (``-D cell_lib=``, ``--only slack``), ``pur_top`` and
+       ``pur_top_eco``
+     - +0.869 / +0.079 ns setup / hold at both (release 1.0's top: +0.462
+       / +0.094 ns; not run on release 1.1's)
    * - partitions' DEF and GDS, both builds
      - SHA-256 equal to release 1.0's (d542b5a9, d3055b52 frozen;
        9ccf456b, 174fa7a9 ECO)
