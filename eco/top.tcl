@@ -38,7 +38,7 @@ proc block_latency {name corner} {
     return $latency
 }
 # Only add delay: a cell taken out would change the frozen top's layout
-figure partition_delay_cells [balance_blocks $clock_delay_margin $block_clock_delay_cell $block_clock_delay_cells_max 0 0]
+figure partition_delay_cells [balance_blocks $clock_delay_margin $block_clock_delay_cells $block_clock_delay_cells_max 0 0]
 set touched [unroute_changed_cells]
 global_route -end_incremental
 if {$touched > 0} {

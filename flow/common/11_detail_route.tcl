@@ -29,7 +29,7 @@ if {$leaf_margin ne ""} {
     delay_early_leaves clk $leaf_margin $leaf_delay_cell $leaf_delay_rounds 0
 }
 if {[llength $blocks]} {
-    balance_blocks $clock_delay_margin $block_clock_delay_cell $block_clock_delay_cells_max 0
+    balance_blocks $clock_delay_margin $block_clock_delay_cells $block_clock_delay_cells_max 0
 }
 foreach clock $balanced_clocks {
     delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max 0

@@ -118,13 +118,14 @@ proc block_arrivals {corner} {
 }
 
 # Delay the clock pin of each partition whose registers would see clk more than
-# a margin before the top's registers, a cell at a time beside the pin. The tree
-# takes a partition's latency from its view's clock tree path, which is the
-# latest register's, so the partitions come out early by the rest. A delay
-# cell that leaves a partition later than the margin, and later than it was
-# early, is taken out again, at once or, unless the caller keeps the cells
-# in place, on a later call such as the one on the routed wires.
-proc balance_blocks {margin cell most {estimate 1} {take_out 1}} {
+# a margin before the top's registers, a cell at a time beside the pin, with
+# the slower cells first. The tree takes a partition's latency from its view's
+# clock tree path, which is the latest register's, so the partitions come out
+# early by the rest. A cell that would leave a partition later than the
+# margin is taken out again and the next, faster cell tried. A partition left
+# later than the margin by earlier cells loses them, unless the caller keeps
+# the cells in place.
+proc balance_blocks {margin cell_list most {estimate 1} {take_out 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
@@ -153,29 +154,32 @@ proc balance_blocks {margin cell most {estimate 1} {take_out 1}} {
             set gap [expr {$mean - [block_arrival $inst]}]
         }
 
-        while {$cells < $most && $gap > max($margin, $step / 2)} {
-            incr count
-            incr cells
-            set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
-                -buffer_name partition_clock_delay_$count -net_name partition_clock_delayed_$count]
-            if {$estimate} {
-                detailed_placement
-                estimate_parasitics -placement
-            }
-            set before $gap
-            set gap [expr {$mean - [block_arrival $inst]}]
-            set step [expr {$before - $gap}]
-            if {$gap < -$margin && -$gap > $before} {
-                remove_delay_cell [$block findInst [get_full_name $buffer]]
-                incr cells -1
+        foreach cell $cell_list {
+            while {$cells < $most && $gap > max($margin, $step / 2)} {
+                incr count
+                incr cells
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/clk] -location $location \
+                    -buffer_name partition_clock_delay_$count -net_name partition_clock_delayed_$count]
                 if {$estimate} {
                     detailed_placement
                     estimate_parasitics -placement
                 }
+                set before $gap
                 set gap [expr {$mean - [block_arrival $inst]}]
-                break
+                set step [expr {$before - $gap}]
+                if {$gap < -$margin} {
+                    remove_delay_cell [$block findInst [get_full_name $buffer]]
+                    incr cells -1
+                    if {$estimate} {
+                        detailed_placement
+                        estimate_parasitics -placement
+                    }
+                    set gap $before
+                    set step 0.0
+                    break
+                }
+                set_dont_touch $buffer
             }
-            set_dont_touch $buffer
         }
         puts [format "clock balance: %s registers %.3f ns before the top's mean behind %d delay cells, %d taken out" \
             $name $gap $cells $removed]

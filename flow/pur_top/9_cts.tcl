@@ -73,7 +73,7 @@ source flow/common/clock_balance.tcl
 foreach clock $balanced_clocks {
     delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max
 }
-balance_blocks $clock_delay_margin $block_clock_delay_cell $block_clock_delay_cells_max
+balance_blocks $clock_delay_margin $block_clock_delay_cells $block_clock_delay_cells_max
 
 # Read the constraints again, so that port budgets follow the built tree
 read_constraints

@@ -95,7 +95,7 @@ set balanced_clocks {aclk}
 set clock_delay_margin 0.05
 set port_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set port_clock_delay_cells_max 12
-set block_clock_delay_cell sg13g2_buf_4
+set block_clock_delay_cells {sg13g2_buf_4 sg13g2_buf_8}
 set block_clock_delay_cells_max 6
 set leaf_margin 0.08
 set leaf_delay_cell sg13g2_dlygate4sd1_1
