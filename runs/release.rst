@@ -1,6 +1,61 @@
 Release
 =======
 
+Release 1.2
+-----------
+
+Release 1.2 is commit RELCOMMIT, tagged ``v1.2``. It changes the top's
+layout alone (runs record *Top routing*): the ADC strip sized from its
+cells, a tie cell in each group's strip, two-cut rail vias, TopMetal1 at
+full capacity in global routing, one clock entry for the livetime
+counters, and partition clock delay cells taken out when they leave a
+partition late. One ``make signoff SIGNOFF_CORES=10`` ran on a fresh
+clone of RELCOMMIT beside the locked limits, with an empty ``build/``.
+Exit 0 after RUNTIME s.
+
+Verdict lines, as printed::
+
+VERDICTS
+
+Every level ran under the release bars, with both rows of
+``signoff/pending`` in place. The top's DEF and GDS (SHA-256 TOPDEF and
+TOPGDS) equal the working build's. The partitions' DEF and GDS of both
+builds equal release 1.0's (SHA-256 d542b5a9 and d3055b52 frozen,
+9ccf456b and 174fa7a9 ECO), and synthesis gave the top the same netlist as
+release 1.1 (087e1094).
+
+Three clean runs came before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Mended by
+   * - c42cc67
+     - SIGNOFF PASS at all four levels; ``targets`` and ``targets-eco``
+       failed on group 1's clock mean (+0.234 and +0.276 ns against
+       0.2 ns)
+     - f004afd, which takes a late partition's delay cell out
+   * - f004afd
+     - stopped at ``make eco``, whose placement check refused the
+       partition delay cells that the late change had taken out of the
+       frozen top and put back
+     - 1fd851a, which keeps the late change from taking cells out
+   * - 13670a5
+     - SIGNOFF PASS at ``pur_group``; ``pur_top`` failed ``gatesim``:
+       the registers run with seed 1 read group 1's four baseline values
+       non-zero after reset (``BASELINE_VALUE at 000014c0: read 0009e270,
+       expected 00000000``)
+     - ad67527, which tries a faster delay cell before none
+
+The layout of 13670a5 is equal in function to the RTL by the
+equivalence check, with the partitions compared at their pins, and its
+only change against c42cc67, whose gate-level runs passed, is group 1's
+clock pin moved from its delay cell to the tree's leaf net. Commit
+ad67527 leaves group 1 with no delay cell too, and its gate-level runs
+pass, so the failure's cause was not found; it is listed as open.
+
 Release 1.1
 -----------
 

@@ -191,7 +191,7 @@ the nearest. Hold repair's buffers, the SRAM input delay cells and the
 buffers that hold repair turned into delay cells are counted apart; the
 clock cells of the tree's balancing are not hold cells. Release 1.0 is the
 clean build of tag ``v1.0``, release 1.1 that of ``v1.1``, and release 1.2
-the working build of commit f004afd (attempt 15 with the partition
+the working build of commit ad67527 (attempt 15 with the partition
 clock fix below).
 
 .. list-table::
@@ -204,7 +204,7 @@ clock fix below).
    * - ADC inputs
      - 536
      - 449
-     - 329
+     - 304
    * - SRAM inputs
      - 9
      - 263 (101 SRAM delay cells)
@@ -212,19 +212,19 @@ clock fix below).
    * - livetime counters
      - 77
      - 832
-     - 44
+     - 40
    * - partition ports
      - 45
      - 65
-     - 46
+     - 20
    * - others
      - 382
      - 288
-     - 164
+     - 215
    * - total
      - 1,049
      - 1,897
-     - 594
+     - 590
 
 The flow's log counted 1,715 hold buffers and 101 SRAM delay cells in
 release 1.1, which leaves out 18 buffers from earlier stages and the 63
@@ -252,8 +252,8 @@ every count-to-snapshot path shares the clock down to it. The tree builder
 may copy that buffer to split its load, which divides the counters again:
 with 1 copy (attempt 10) 147 livetime cells were left, with 8 copies
 (attempt 14) 465. The buffer is therefore kept from copies, and the
-livetime group fell from 832 to 44 cells. The other groups moved with the
-new tree and placement, the ADC inputs' 329 mostly at the port buffers
+livetime group fell from 832 to 40 cells. The other groups moved with the
+new tree and placement, the ADC inputs' 304 mostly at the port buffers
 that hold repair made into delay cells. The gain still depends on the
 placement: attempt 16, with the same entry and no copies but a wider row
 gap, kept 207 livetime cells, which was not traced further.
@@ -263,29 +263,30 @@ gap, kept 207 livetime cells, which was not traced further.
 
    * - Hold at the fast corner
      - Release 1.1
-     - Release 1.2 (working build, commit a932800)
+     - Release 1.2 (working build, commit ad67527)
    * - top, sign-off ``slack``
      - +0.034 ns
-     - +0.057 ns
+     - TOPHOLD
    * - flat, frozen build (``make flat-timing``)
      - +0.046 ns
-     - +0.023 ns
+     - +0.045 ns
    * - flat, ECO build (``make flat-timing-eco``)
      - +0.025 ns
-     - +0.027 ns
+     - +0.024 ns
 
-Setup at the slow corner by the same runs: top +0.384 to +0.707 ns,
+Setup at the slow corner by the same runs: top +0.384 to TOPSETUP,
 flat frozen +0.033 to +0.033 ns and flat ECO +0.052 to +0.052 ns
 (the flat worst paths lie inside the partition).
 
-The frozen build's flat hold at the fast corner fell from +0.046 to
-+0.023 ns, so it is not as good as release 1.1's. In both releases the
-worst flat hold path is an event port output, here ``evt_data[26]``: its
-register sees the clock at 0.896 ns, 0.09 ns before the top's register
-mean (0.988 ns), while the flat check measures the output budget from a
-reference register in group 0 at 1.079 ns. The flow repaired hold to
-0.05 ns against the top's own mean, which the sign-off's top hold
-(+0.057 ns) follows. This was not mended in release 1.2.
+In both releases the worst flat hold path is an event port output, here
+``evt_data[4]``. Its register sees the clock at 0.897 ns at the fast
+corner, about 0.09 ns before the top's register mean (0.984 ns), and the
+flat check measures the output budget from a reference register at the mean
+of both levels' registers. The flow repairs hold against the top's own
+mean, so the flat figure moves with that reference: at commit a932800,
+with group 1's registers late, it read +0.023 ns (ECO +0.027 ns), and at
+commit ad67527 +0.045 ns (ECO +0.024 ns), 1 ps under release 1.1's. Both
+pass.
 
 Partition clock means
 ---------------------
@@ -303,15 +304,26 @@ At the tree, each partition's clock pin had got one delay cell, which left
 group 1 0.107 ns after the top's register mean by the placement estimate,
 and on the routed wires 0.167 ns after it. The balancing step could only add
 cells. It now takes out a delay cell that leaves a partition later than
-the margin of 0.05 ns and later than it was early, and does not keep a
-new cell that would. On the routed wires it took group 1's cell out, and
-the same check gave -0.018 ns (frozen) in the working build of commit
-f004afd. The global route is the same, since the change acts after it.
+the margin of 0.05 ns, and tries the faster ``sg13g2_buf_8`` where
+``sg13g2_buf_4`` would leave it late (commits f004afd and ad67527). The
+late change keeps the frozen top's cells in place. On the routed wires
+the step took group 1's cell out, and ``make targets`` passes in both
+builds. The global route is the same, since the change acts after it.
+
+The clean run of commit 13670a5, whose step removed cells but tried no
+faster one, failed the sign-off's gate-level registers run at ``pur_top``:
+group 1's four baseline values read non-zero after reset. Its layout
+differed from c42cc67's, which passed, only in group 1's clock pin, which
+hung on the tree's leaf net with no delay cell, and the equivalence check
+found the top equal to the RTL. The layout of ad67527 leaves group 1
+without a delay cell as well and passes, so the cause of that failure was
+not found.
 
 Other checks on the new top
 ---------------------------
 
-Working build of commit a932800:
+Working build of commit ad67527, and the sign-off figures of the clean run
+of that commit (runs record *Release*):
 
 .. list-table::
    :header-rows: 1
@@ -319,24 +331,28 @@ Working build of commit a932800:
    * - Check
      - Result
    * - equivalence of the top's final netlist with the RTL
-     - equivalent
-   * - ``make pur_top-check-flow``, ``scan-shift``, ``reset-x``
-     - pass (29 chains)
-   * - sign-off ``placement``, ``routing``, ``electrical``, ``clocks``,
-       ``power`` and ``ir`` of ``pur_top``
-     - pass; 54,041 cells placed, cell area 1,010,550 um2, power
-       185.6 mW, drop 0.409%, no router violation (release 1.1: 55,782
+     - ``make pur_top-equiv-final`` equivalent on the layout of commit
+       f004afd, the clean run's sign-off ``equiv`` passes on ad67527's
+   * - ``make pur_top-check-flow``, ``scan-shift``, ``reset-x``,
+       ``targets``, ``targets-eco``
+     - pass (29 chains; targets 26 passed in each build)
+   * - sign-off ``placement``, ``routing``, ``power`` and ``ir`` of
+       ``pur_top``
+     - pass; 54,045 cells placed, cell area 1,011,083 um2, power
+       185.5 mW, drop 0.402%, no router violation (release 1.1: 55,782
        cells, 1,022,716 um2, 183.6 mW, 0.391%)
    * - sign-off ``slack`` with the flow platform's Liberty 0.1.3
        (``-D cell_lib=``, ``--only slack``), ``pur_top`` and
        ``pur_top_eco``
-     - +0.869 / +0.079 ns setup / hold at both (release 1.0's top: +0.462
-       / +0.094 ns; not run on release 1.1's)
+     - ``pur_top`` +0.550 / +0.081 ns setup / hold (release 1.0's top:
+       +0.462 / +0.094 ns; not run on release 1.1's). ``pur_top_eco`` gave
+       +0.869 / +0.079 ns on the layout of commit a932800 and was not run
+       on the final one
    * - partitions' DEF and GDS, both builds
      - SHA-256 equal to release 1.0's (d542b5a9, d3055b52 frozen;
        9ccf456b, 174fa7a9 ECO)
    * - ``make eco``, ECO top's DEF against the frozen top's
-     - equal (770fdba6)
+     - equal (637e85a9)
 
 The scan pins on the north and south edges follow the corridor, which
 begins 31.68 um further east, and the top's LEF changed with the column;
