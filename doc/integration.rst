@@ -145,7 +145,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the clean ``make signoff`` of release 1.1 (README, runs record
+Figures of the clean ``make signoff`` of release 1.2 (README, runs record
 *Release*):
 
 .. list-table::
@@ -159,27 +159,27 @@ Figures of the clean ``make signoff`` of release 1.1 (README, runs record
    * - frozen
      - ``func`` slow
      - +0.033 ns
-     - +0.187 ns
-     - 2.535 / 2.777 / 3.108, 2.776 / 2.899 / 2.996 ns
+     - +0.210 ns
+     - 2.433 / 2.642 / 2.751, 2.571 / 2.677 / 2.834 ns
    * - frozen
      - ``func`` fast
-     - +2.145 ns
-     - +0.046 ns
-     - 0.947 / 1.022 / 1.126, 1.034 / 1.090 / 1.139 ns
+     - +2.278 ns
+     - +0.045 ns
+     - 0.940 / 0.984 / 1.031, 0.962 / 1.006 / 1.058 ns
    * - ECO
      - ``func`` slow
      - +0.052 ns
-     - +0.163 ns
-     - 2.535 / 2.777 / 3.108, 2.387 / 2.941 / 3.105 ns
+     - +0.191 ns
+     - 2.433 / 2.642 / 2.751, 2.179 / 2.718 / 2.942 ns
    * - ECO
      - ``func`` fast
-     - +2.137 ns
-     - +0.025 ns
-     - 0.947 / 1.022 / 1.126, 0.871 / 1.105 / 1.174 ns
+     - +2.274 ns
+     - +0.024 ns
+     - 0.940 / 0.984 / 1.031, 0.799 / 1.020 / 1.093 ns
 
-In ``shift`` both builds have at least +6.15 ns of setup and +0.025 ns of
+In ``shift`` both builds have at least +6.14 ns of setup and +0.024 ns of
 hold. No endpoint is unconstrained in any session. The paths that cross
-between the levels have at least +1.432 ns of setup and +0.113 ns of
+between the levels have at least +1.114 ns of setup and +0.108 ns of
 hold. The flat figures use the
 flow's extraction, which reads the partition's worst path about 0.07 ns
 slower than the sign-off's.

@@ -361,3 +361,13 @@ diagnosis.
      - 0
      - 1,010,550
      - *Top routing*
+   * - clean make signoff of release 1.2 (commit 5ebe3f9), both builds
+     - all four
+     - SIGNOFF PASS at every level under the release bars, own checks pass
+     - +0.102 / +0.468 / +0.113 / +0.468
+     - 0
+     - +0.090 / +0.065 / +0.087 / +0.065
+     - 7 (both tops)
+     - 0
+     - 259,477 / 1,011,083 / 273,426 / 1,011,083
+     - *Release*

@@ -4,27 +4,40 @@ Release
 Release 1.2
 -----------
 
-Release 1.2 is commit RELCOMMIT, tagged ``v1.2``. It changes the top's
+Release 1.2 is commit 5ebe3f9, tagged ``v1.2``. It changes the top's
 layout alone (runs record *Top routing*): the ADC strip sized from its
 cells, a tie cell in each group's strip, two-cut rail vias, TopMetal1 at
 full capacity in global routing, one clock entry for the livetime
 counters, and partition clock delay cells taken out when they leave a
 partition late. One ``make signoff SIGNOFF_CORES=10`` ran on a fresh
-clone of RELCOMMIT beside the locked limits, with an empty ``build/``.
-Exit 0 after RUNTIME s.
+clone of 5ebe3f9 beside the locked limits, with an empty ``build/``.
+Exit 0 after 2,397 s.
 
 Verdict lines, as printed::
 
-VERDICTS
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.033 ns, TNS 0.000, hold +0.210 ns, unconstrained 0, ...: pass
+   func fast: setup +2.278 ns, TNS 0.000, hold +0.045 ns, unconstrained 0, ...: pass
+   func slow: setup +0.052 ns, TNS 0.000, hold +0.191 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.274 ns, TNS 0.000, hold +0.024 ns, unconstrained 0, ...: pass   (ECO build)
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, 637e85a9e42c791e: pass
+   signoff: the command and the own checks ran clean
 
 Every level ran under the release bars, with both rows of
-``signoff/pending`` in place. The top's DEF and GDS (SHA-256 TOPDEF and
-TOPGDS) equal the working build's. The partitions' DEF and GDS of both
+``signoff/pending`` in place. The top's DEF and GDS (SHA-256 637e85a9 and
+71727b7b) equal the working build's. The partitions' DEF and GDS of both
 builds equal release 1.0's (SHA-256 d542b5a9 and d3055b52 frozen,
 9ccf456b and 174fa7a9 ECO), and synthesis gave the top the same netlist as
 release 1.1 (087e1094).
 
-Three clean runs came before it:
+A rehearsal of ``.ci/run`` on a clean clone of 5ebe3f9 with an empty home
+printed "ci: every step passed" after 1,792 s, beside this run.
+
+Four clean runs came before it:
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +61,10 @@ Three clean runs came before it:
        non-zero after reset (``BASELINE_VALUE at 000014c0: read 0009e270,
        expected 00000000``)
      - ad67527, which tries a faster delay cell before none
+   * - ad67527
+     - SIGNOFF PASS at ``pur_group``; ``pur_top`` failed ``record``:
+       setup +0.468 ns against the recorded +0.707 ns of commit a932800
+     - 5ebe3f9, which records the final layout's slack
 
 The layout of 13670a5 is equal in function to the RTL by the
 equivalence check, with the partitions compared at their pins, and its

@@ -263,10 +263,10 @@ gap, kept 207 livetime cells, which was not traced further.
 
    * - Hold at the fast corner
      - Release 1.1
-     - Release 1.2 (working build, commit ad67527)
+     - Release 1.2 (clean run of commit 5ebe3f9)
    * - top, sign-off ``slack``
      - +0.034 ns
-     - TOPHOLD
+     - +0.065 ns
    * - flat, frozen build (``make flat-timing``)
      - +0.046 ns
      - +0.045 ns
@@ -274,7 +274,7 @@ gap, kept 207 livetime cells, which was not traced further.
      - +0.025 ns
      - +0.024 ns
 
-Setup at the slow corner by the same runs: top +0.384 to TOPSETUP,
+Setup at the slow corner by the same runs: top +0.384 to +0.468 ns,
 flat frozen +0.033 to +0.033 ns and flat ECO +0.052 to +0.052 ns
 (the flat worst paths lie inside the partition).
 
@@ -348,6 +348,8 @@ of that commit (runs record *Release*):
        +0.462 / +0.094 ns; not run on release 1.1's). ``pur_top_eco`` gave
        +0.869 / +0.079 ns on the layout of commit a932800 and was not run
        on the final one
+   * - ``make antenna-strict``, the stricter antenna deck on the top's GDS
+     - pass, 0 markers, deck exit 0 after 1,246 s; not run on the ECO top
    * - partitions' DEF and GDS, both builds
      - SHA-256 equal to release 1.0's (d542b5a9, d3055b52 frozen;
        9ccf456b, 174fa7a9 ECO)
