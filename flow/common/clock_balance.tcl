@@ -144,7 +144,6 @@ proc balance_blocks {margin cell_list most {estimate 1} {take_out 1}} {
         while {$take_out && $gap < -$margin} {
             set driver [clock_pin_driver $inst]
             if {$driver eq "NULL" || ![string match partition_clock_delay_* [$driver getName]]} break
-            $driver setDoNotTouch 0
             remove_delay_cell $driver
             incr removed
             if {$estimate} {
@@ -209,6 +208,7 @@ proc clock_pin_driver {inst} {
 # Take an inserted clock delay cell out again, its loads back on its input net
 proc remove_delay_cell {inst} {
     set block [ord::get_db_block]
+    $inst setDoNotTouch 0
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm X] getNet]
     foreach iterm [$output getITerms] {

@@ -68,9 +68,11 @@ set strip_cells [lsort -unique $strip_cells]
 # resets. Synthesis ties them to the one cell that serves the whole top, whose
 # buffered net then ran round the column's ends into the strip.
 set tie_master [$db findMaster $strip_tie_cell]
-set tie_output [lindex [lmap mterm [$tie_master getMTerms] {
-    expr {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
-}] 0]
+foreach mterm [$tie_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+        set tie_output [$mterm getName]
+    }
+}
 set tied 0
 foreach partition $partitions {
     set name [$partition getName]_strip_tie
