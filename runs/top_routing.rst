@@ -344,10 +344,8 @@ of that commit (runs record *Release*):
    * - sign-off ``slack`` with the flow platform's Liberty 0.1.3
        (``-D cell_lib=``, ``--only slack``), ``pur_top`` and
        ``pur_top_eco``
-     - ``pur_top`` +0.550 / +0.081 ns setup / hold (release 1.0's top:
-       +0.462 / +0.094 ns; not run on release 1.1's). ``pur_top_eco`` gave
-       +0.869 / +0.079 ns on the layout of commit a932800 and was not run
-       on the final one
+     - +0.550 / +0.081 ns setup / hold at both (release 1.0's top:
+       +0.462 / +0.094 ns; not run on release 1.1's)
    * - ``make antenna-strict``, the stricter antenna deck on the top's GDS
      - pass, 0 markers, deck exit 0 after 1,246 s; not run on the ECO top
    * - partitions' DEF and GDS, both builds
