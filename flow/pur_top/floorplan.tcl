@@ -49,49 +49,17 @@ proc driver_of {net} {
 
 set strip_cells {}
 foreach partition $partitions {
-    set group_cells {}
     foreach iterm [$partition getITerms] {
         if {![string match adc_* [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set driver [driver_of $net]
         if {$driver ne "NULL"} {
-            lappend group_cells $driver
+            lappend strip_cells $driver
         }
     }
-    dict set group_strip_cells $partition [lsort -unique $group_cells]
-    lappend strip_cells {*}$group_cells
 }
 set strip_cells [lsort -unique $strip_cells]
-
-# Give each group's strip a tie cell of its own for the registers' unused
-# resets. Synthesis ties them to the one cell that serves the whole top, whose
-# buffered net then ran round the column's ends into the strip.
-set tie_master [$db findMaster $strip_tie_cell]
-foreach mterm [$tie_master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-        set tie_output [$mterm getName]
-    }
-}
-set tied 0
-foreach partition $partitions {
-    set name [$partition getName]_strip_tie
-    set tie [odb::dbInst_create $block $tie_master $name]
-    set tie_net [odb::dbNet_create $block ${name}_high]
-    [$tie findITerm $tie_output] connect $tie_net
-    foreach cell [dict get $group_strip_cells $partition] {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL"} continue
-            set driver [driver_of $net]
-            if {$driver eq "NULL" || [[$driver getMaster] getName] ne $strip_tie_cell} continue
-            $iterm disconnect
-            $iterm connect $tie_net
-            incr tied
-        }
-    }
-}
-puts "floorplan: $tied strip register inputs moved to a tie cell in their own group's strip"
 
 # Measure the top's cells and SRAMs, each flop at its scan twin's area
 set event_srams {}

@@ -14,7 +14,6 @@ set channel 10.08
 # against 3,620 um2 a group in the routed strip of release 1.1)
 set strip_density 0.65
 set strip_growth 1.8
-set strip_tie_cell sg13g2_tiehi
 set partition_halo 1.44
 
 # Top SRAMs in two stacks of face-to-face pairs along the east edge
@@ -47,6 +46,12 @@ set cross_pitch 60.48
 set cross_offset 30.0
 set sram_strap_width 2.0
 set sram_strap_pitch 15.12
+
+# Tie cells beside their loads, within the cells' fanout limit
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set tie_fanout 8
+set tie_span 40.0
 
 # Placement, with a buffer on every port that switches
 set place_density 0.70
