@@ -21,6 +21,7 @@ help:
 	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
 	@echo "make spectrum-crossings [CROSSINGS_DB=FILE] | hold-cells [HOLD_BUILD=FOLDER] | test-hold-cells"
+	@echo "make constant-nets [CONSTANT_BUILD=FOLDER] | test-constant-nets"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -70,6 +71,17 @@ hold-cells: $(HOLD_BUILD)/pur_top/final.odb
 	HOLD_CELLS=$(BUILD)/hold_cells/$(notdir $(abspath $(HOLD_BUILD))).list $(PNR_RUN) scripts/hold_cells.tcl
 test-hold-cells: $(BUILD)/pur_group/final.odb $(BUILD)/pur_top/final.odb
 	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/hold_cells_test.sh
+
+# The top's constant nets (tie cells, their loads and wire, no buffers), on the
+# routed top of this build or of another build folder named by CONSTANT_BUILD
+CONSTANT_BUILD ?= $(BUILD)
+.PHONY: constant-nets test-constant-nets
+constant-nets: $(CONSTANT_BUILD)/pur_top/final.odb
+	mkdir -p $(BUILD)/constant_nets
+	LEVEL=pur_top BUILD_DIR=$(CONSTANT_BUILD)/pur_top \
+	CONSTANT_OUT=$(BUILD)/constant_nets/$(notdir $(abspath $(CONSTANT_BUILD))).txt $(PNR_RUN) scripts/constant_nets.tcl
+test-constant-nets: $(BUILD)/pur_top/final.odb
+	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/constant_nets_test.sh
 
 include tools/targets.mk
 include scripts/flat_timing.mk

@@ -24,6 +24,7 @@ ci-checks: ci-flow
 	$(MAKE) pur_group-check-flow
 	$(MAKE) pur_top-check-flow
 	$(MAKE) check-floorplan
+	$(MAKE) constant-nets
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
 	$(MAKE) test-check-floorplan
@@ -33,6 +34,7 @@ ci-checks: ci-flow
 	$(MAKE) test-flat-timing
 	$(MAKE) test-targets
 	$(MAKE) test-hold-cells
+	$(MAKE) test-constant-nets
 
 # Each level's last netlist against the RTL
 ci-equiv: ci-flow
