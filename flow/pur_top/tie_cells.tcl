@@ -154,6 +154,15 @@ foreach load $constant_loads {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+
+    # Take a load that global placement left over a partition's edge at that
+    # edge, where legalization puts it
+    foreach box $partition_boxes {
+        lassign $box name x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+            set x [expr {$x >= $column_center ? $x_max : $x_min}]
+        }
+    }
     set band [expr {$y / $span}]
     set order [expr {$band % 2 ? -$x : $x}]
     dict lappend sets "[load_area $x $y] $value" [list $band $order $x $y $iterm]
