@@ -236,6 +236,44 @@ foreach sram [concat $event_srams $spectrum_srams] {
 }
 puts "floorplan: $shortened rows shortened beside the SRAMs"
 
+# Keep a corridor free of cells beside the west side of event buffers 1 to
+# 3, where the writers' read data run north from the pair channels to the
+# merge. Beside each buffer it is wide enough for one upright track for each
+# read data net that passes it, on the upright layers at their global routing
+# capacity. The mouths of the pair channels stay open.
+set writer_nets [dict create]
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match $corridor_registers [$driver getName]]
+        && [regexp {g_writer\\\[(\d+)\\\]} [$driver getName] -> writer]} {
+        dict incr writer_nets $writer
+    }
+}
+if {[dict size $writer_nets] == 0} {
+    error "floorplan: no net driven by $corridor_registers"
+}
+set tracks_per_micron 0.0
+foreach {layer_name share} $route_adjustments {
+    set layer [[$db getTech] findLayer $layer_name]
+    if {[$layer getDirection] ne "VERTICAL"} continue
+    set tracks_per_micron [expr {$tracks_per_micron + (1.0 - $share) / [microns [$layer getPitchX]]}]
+}
+foreach sram $event_srams buffer {0 1 2 3} {
+    set passing 0
+    dict for {writer count} $writer_nets {
+        if {$writer < $buffer - $buffer % 2 || ($buffer % 2 && $writer <= $buffer)} {
+            incr passing $count
+        }
+    }
+    if {$passing == 0} continue
+    set width [snap_up [expr {$passing / $tracks_per_micron}] $site_width]
+    set box [$sram getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - round(($sram_row_gap + $width) * $dbu)}] [$box yMin] \
+        [$box xMin] [$box yMax]
+    puts [format "floorplan: corridor of %.2f um beside event buffer %d for %d read data nets at %.2f tracks a micron" \
+        $width $buffer $passing $tracks_per_micron]
+}
+
 # Keep signals out of the channels between partitions, so that the ADC
 # strip's few top nets go round the ends of the column
 set tech [$db getTech]

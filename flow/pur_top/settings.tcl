@@ -23,6 +23,8 @@ set pair_channel 90.0
 set pair_gap 10.08
 set sram_halo 10.0
 set sram_row_gap 4.8
+# Writers' read data registers, whose nets pass beside the event stack
+set corridor_registers {u_event_path.g_writer*.u_writer.read_data*}
 
 # Pins
 set async_inputs {rst_n aresetn}
