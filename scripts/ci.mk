@@ -27,10 +27,12 @@ ci-checks: ci-flow
 	$(MAKE) constant-nets
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
+	$(MAKE) registers-x
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-check-flow
 	$(MAKE) test-scan-shift
 	$(MAKE) test-reset-x
+	$(MAKE) test-registers-x
 	$(MAKE) test-flat-timing
 	$(MAKE) test-targets
 	$(MAKE) test-hold-cells
@@ -49,7 +51,7 @@ ci-early: ci-flow
 # The late change: sign-off's function checks on the patched sources, its
 # layout stage at both levels to GDS, both levels' frozen comparisons, the
 # top's layout identity check with its test, and the own checks that need no
-# sign-off report: scan shift, reset from X and flat timing
+# sign-off report: scan shift, reset and registers from X, and flat timing
 ci-eco: ci-flow
 	$(MAKE) eco-src
 	signoff run signoff/pur_group_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-function
@@ -61,4 +63,5 @@ ci-eco: ci-flow
 	$(MAKE) test-eco-top-unchanged
 	$(MAKE) scan-shift-eco
 	$(MAKE) reset-x-eco
+	$(MAKE) registers-x-eco
 	$(MAKE) flat-timing-eco

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Gate-level scan shift and reset simulations
-# usage: gate_sim.sh scan|reset LEVEL OUT NETLIST... [-- PLUSARGS]
+# Gate-level scan shift, reset and register simulations
+# usage: gate_sim.sh scan|reset|registers LEVEL OUT NETLIST... [-- PLUSARGS]
 
 set -u -o pipefail
 check=$1
@@ -21,10 +21,19 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 
+# The registers check runs the top's bench, with its own files, from X.
+# BENCH_DIR names the late change's patched benches.
+tb=${BENCH_DIR:-tb}
+bench_files=()
 case $check in
     scan) name="scan shift"; bench=pur_scan_tb ;;
     reset) name="reset from X"; bench=pur_reset_tb ;;
-    *) echo "gate_sim: unknown check '$check' (scan or reset)"; exit 2 ;;
+    registers)
+        name="registers from X"; bench=pur_tb
+        bench_files=(+incdir+$tb $tb/pur_model.sv $tb/pur_tb_pkg.sv $tb/pur_axi_monitor.sv)
+        plusargs=(+test=registers +period_ns=6.666 "${plusargs[@]}")
+        ;;
+    *) echo "gate_sim: unknown check '$check' (scan, reset or registers)"; exit 2 ;;
 esac
 # A level of the late change's build has the same module and chains
 case $level in
@@ -32,6 +41,10 @@ case $level in
     pur_top|pur_top_eco) module=pur_top; count=SCAN_CHAINS; define=+define+LEVEL_TOP ;;
     *) echo "gate_sim: unknown level '$level'"; exit 2 ;;
 esac
+if [ "$check" = registers ] && [ "$module" != pur_top ]; then
+    echo "gate_sim: the registers check runs at the top only"
+    exit 2
+fi
 
 finish() {
     echo "$name: $level $1" | tee "$out/result.txt"
@@ -95,7 +108,8 @@ fi
     printf '%s\n' "${netlists[@]}"
     echo "+incdir+$out"
     [ -n "$define" ] && echo "$define"
-    echo "tb/$bench.sv"
+    [ ${#bench_files[@]} -gt 0 ] && printf '%s\n' "${bench_files[@]}"
+    echo "$tb/$bench.sv"
 } > "$out/files.f"
 
 # Simulate
@@ -104,7 +118,7 @@ start=$(date +%s)
 timeout "$timeout" $SIM_RUN -f "$out/files.f" --top $bench "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "^(shift|reset): " "$out/sim.log" | sed 's/^/  /'
+grep -E "^(shift|reset): |^ERROR|^RUN |^BENCH " "$out/sim.log" | head -n 20 | sed 's/^/  /'
 echo "$name: simulation exit $status after $seconds s, log $out/sim.log"
 echo "$level $check $seconds" > "$out/runtime.txt"
 
@@ -112,10 +126,11 @@ if [ $status -eq 124 ]; then
     echo "$name: simulation timed out after $timeout s"
     finish fail
 fi
-if [ $status -ne 0 ] && ! grep -qE "^(shift|reset): FAIL" "$out/sim.log"; then
+if [ $status -ne 0 ] && ! grep -qE "^(shift|reset): FAIL|^BENCH FAIL" "$out/sim.log"; then
     tail -n 20 "$out/sim.log" | sed 's/^/  /'
 fi
-if [ $status -eq 0 ] && [ $traced -eq 1 ] && grep -qE "^(shift|reset): PASS" "$out/sim.log"; then
+if [ $status -eq 0 ] && [ $traced -eq 1 ] && grep -qE "^(shift|reset): PASS|^BENCH PASS$" "$out/sim.log" &&
+    ! grep -q "BENCH FAIL" "$out/sim.log"; then
     finish pass
 fi
 finish fail

@@ -6,7 +6,7 @@ include tools/sim.mk
 GATESIM_DIR := $(BUILD)/gatesim
 GATESIM_LEVELS := pur_group pur_top
 GATESIM_LEVELS_eco := pur_group_eco pur_top_eco
-GATESIM_BENCHES := tb/pur_scan_tb.sv tb/pur_reset_tb.sv scripts/gate_sim.sh scripts/scan_chains.py
+GATESIM_BENCHES := tb/pur_scan_tb.sv tb/pur_reset_tb.sv tb/pur_tb.sv scripts/gate_sim.sh scripts/scan_chains.py
 
 # The top runs with the partition's netlist for its four instances
 pur_group_GATESIM_NETLISTS := $(BUILD)/pur_group/final.v
@@ -32,6 +32,7 @@ exit $$status
 endef
 
 .PHONY: scan-shift reset-x scan-shift-eco reset-x-eco test-scan-shift test-reset-x
+.PHONY: registers-x registers-x-eco test-registers-x
 .PHONY: $(addsuffix -scan-shift,$(GATESIM_LEVELS) $(GATESIM_LEVELS_eco)) $(addsuffix -reset-x,$(GATESIM_LEVELS) $(GATESIM_LEVELS_eco))
 
 $(foreach level,$(GATESIM_LEVELS) $(GATESIM_LEVELS_eco),$(eval $(level)-scan-shift: $($(level)_GATESIM_NETLISTS) $(GATESIM_BENCHES) ; \
@@ -51,9 +52,20 @@ scan-shift-eco: $(pur_top_eco_GATESIM_NETLISTS)
 reset-x-eco: $(pur_top_eco_GATESIM_NETLISTS)
 	@$(call gate_sim_levels,reset,reset-x-eco,$(GATESIM_LEVELS_eco))
 
+# The top's register test from X, where a reset held from power-up acts on
+# its level, with both builds' netlists
+registers-x: $(pur_top_GATESIM_NETLISTS) $(GATESIM_BENCHES)
+	$(call gate_sim,registers,pur_top)
+
+registers-x-eco: $(pur_top_eco_GATESIM_NETLISTS) $(GATESIM_BENCHES) $(ECO_SRC)/applied
+	BENCH_DIR=$(ECO_SRC)/tb $(call gate_sim,registers,pur_top_eco)
+
 # Each check on the partition and on its faulty copies
 test-scan-shift: $(pur_group_GATESIM_NETLISTS)
 	SIM_RUN="$(GATE_SIM_RUN)" SIM_TIMEOUT=$(GATE_SIM_TIMEOUT) PYTHON=$(PYTHON) tests/scan_shift_test.sh
 
 test-reset-x: $(pur_group_GATESIM_NETLISTS)
 	SIM_RUN="$(GATE_SIM_RUN)" SIM_TIMEOUT=$(GATE_SIM_TIMEOUT) PYTHON=$(PYTHON) tests/reset_x_test.sh
+
+test-registers-x: $(pur_top_GATESIM_NETLISTS)
+	SIM_RUN="$(GATE_SIM_RUN)" SIM_TIMEOUT=$(GATE_SIM_TIMEOUT) PYTHON=$(PYTHON) tests/registers_x_test.sh
