@@ -109,6 +109,15 @@ partition later than the margin of 0.05 ns, and later than it was early,
 is taken out again, at the tree or on the routed wires. ``aclk`` is
 delayed at its port the same way.
 
+The port budgets name their reference register when the constraints are
+read: the register whose arrival lies nearest the mean. Once the routed
+wires have moved the tree, the flow reads the constraints again before
+its routed repair, so that the budgets refer to a register at the new
+mean. With the choice made before the balancing, a scan input's hold
+slack of 0.019 ns (under the routed margin of 0.05 ns) read as 0.185 ns
+to the repair, and the late change's repair mended it instead, which
+changed the frozen top's layout.
+
 The livetime counters enter the top's ``clk`` tree through one buffer at
 the center of their registers and clock gates, which the tree then
 reaches as one sink. A counter's count registers and its snapshot
@@ -451,6 +460,35 @@ the lane buses of groups 0 and 3. Inside a partition, two delay-line SRAMs
 lie along its north edge and two along its south edge with pins facing
 inward, and the lane logic fills the band between them.
 
+The writers' read data leave the event pair channels westward and run
+north to the merge along the west side of the event stack. Beside an SRAM
+Metal2, Metal4 and TopMetal1 are the upright layers, which global routing
+takes at 35%, 85% and 100% of their tracks, 2.94 tracks a micron. A
+corridor free of cells beside each event buffer gives every read data net
+that passes it one such track, beside the 4.8 um row gap. The floorplan
+script counts the nets from the writers' read data registers by query.
+The mouths of the pair channels stay open, because the nets leave there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event buffer
+     - Read data nets that pass it
+     - Corridor
+   * - 0
+     - none
+     - none
+   * - 1 and 2
+     - 64 (writers 0 and 1)
+     - 22.08 um
+   * - 3
+     - 128 (all four writers)
+     - 43.68 um
+
+Without the corridor these nets filled the upright tracks in the 83 um
+beside event buffer 3 (241 nets with routes crossing it, against about
+242 tracks), and global routing overflowed there in most layouts.
+
 ADC strip
 ~~~~~~~~~
 
@@ -497,10 +535,37 @@ column by 31.68 um.
 
 The strip joins the top region only round the two ends of the column,
 through gaps of 11.34 um, since the channels carry no signal. The
-strip's clock, scan enable and scan chain pass there. Each group's strip
-has a tie cell of its own for its registers' unused reset inputs, which
-synthesis ties to the one cell of the whole top, so that tie net's
-buffers no longer run round the column into the strip.
+strip's clock, scan enable and scan chain pass there, and no constant
+net does (see `Constant inputs`_).
+
+Constant inputs
+~~~~~~~~~~~~~~~
+
+Synthesis ties every constant input of the top to one tie-high and one
+tie-low cell: 4,084 unused reset inputs of flip-flops, and the SRAMs'
+BIST, delay and bit-mask pins, 5,672 loads in all. Placement and repair
+then hang buffers behind those two cells across the die. A constant
+needs no buffer and has no timing, so the top drives its constant inputs
+by these rules:
+
+- a tie cell stands among its loads, with at most 8 loads (the cells'
+  fanout limit) within a 40 um square, so that its net stays on the
+  lower layers within a few rows;
+- no buffer or inverter stands on a constant net;
+- the loads of one tie cell lie in one area, the ADC strip beside one
+  partition or the top region east of the column, so that no constant
+  net crosses a partition or a channel.
+
+A flow step ahead of the placement repair finds the tie cells by their
+Liberty function and follows their nets through buffers and inverters to
+the loads. It removes the buffers and the old tie cells, sorts the loads
+by area and value along rows of 40 um bands, and cuts each run into tie
+cells of up to 8 loads inside a 40 um square, each placed at the middle of
+its loads. The constant nets are then kept from the repairs. The strip
+tie cells of release 1.2, one a group, are cases of this rule.
+``make constant-nets`` counts the tie cells, their loads and their wire
+on the routed top, and fails on a buffer or inverter on a constant net, a
+tie cell over 8 loads, or a constant net over a partition or channel.
 
 Power
 -----
