@@ -371,3 +371,43 @@ diagnosis.
      - 0
      - 259,477 / 1,011,083 / 273,426 / 1,011,083
      - *Release*
+   * - tie cells among their loads (attempt 17), to GDS, sign-off slack
+     - pur_top
+     - GDS, sign-off slack
+     - +0.226
+     - 0
+     - +0.065
+     - 1
+     - 0
+     - n/a
+     - *Constant inputs*
+   * - one corridor beside event buffers 2 and 3 (attempt 18)
+     - pur_top
+     - global route
+     - +0.677
+     - 0
+     - n/a
+     - 8
+     - n/a
+     - n/a
+     - *Constant inputs*
+   * - a corridor beside each event buffer (attempt 19), to GDS, sign-off slack
+     - pur_top
+     - GDS, sign-off slack
+     - +0.514
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - n/a
+     - *Constant inputs*
+   * - attempt 19 with the constraints read again after the routed balancing (commit bab9bbe), sign-off
+     - pur_top
+     - GDS, sign-off placement, routing, power and slack
+     - +0.514
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 1,000,966
+     - *Constant inputs*

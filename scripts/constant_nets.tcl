@@ -131,23 +131,39 @@ if {$ties == 0} {
     error "constant nets: no tie cell in $layout"
 }
 
-# Placed cells of the top and their share of the core outside the macros
+# Placed cells of the top, their share of the core outside the macros, and
+# that of the top region east of the partitions outside its SRAMs
+set column_east 0
+foreach partition $partitions {
+    set column_east [expr {max($column_east, [lindex $partition 3])}]
+}
 set cells 0
 set cell_area 0.0
+set region_cell_area 0.0
 set macro_area 0.0
+set region_macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set east [expr {[[$inst getBBox] xMin] >= $column_east}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        if {$east} {
+            set region_macro_area [expr {$region_macro_area + $area}]
+        }
     } elseif {[$master getName] ni $fill_cells} {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        if {$east} {
+            set region_cell_area [expr {$region_cell_area + $area}]
+        }
     }
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set region_area [expr {[microns [expr {[$core xMax] - $column_east}]] * [microns [$core dy]]}]
+set region_utilization [expr {100.0 * $region_cell_area / ($region_area - $region_macro_area)}]
 
 # Report, and refuse a layout that breaks a rule
 puts [format "constant nets: %d tie cells, %d loads, %d buffers and inverters (%.0f um2)" \
@@ -156,6 +172,8 @@ puts [format "constant nets: %.0f um of routed wire, longest net %.1f um" $wire 
 puts "constant nets: tie cells by fanout [lsort -integer -stride 2 $fanouts]"
 puts [format "constant nets: %d cells placed (%.0f um2), %.1f%% of the core outside the macros" \
     $cells $cell_area $utilization]
+puts [format "constant nets: top region east of the partitions %.1f%% placed (%.0f um2 of cells outside its SRAMs)" \
+    $region_utilization $region_cell_area]
 foreach fault [lrange $faults 0 9] {
     puts "constant nets: fault: $fault"
 }
@@ -174,5 +192,6 @@ puts $channel "fanouts [lsort -integer -stride 2 $fanouts]"
 puts $channel "placed_cells $cells"
 puts $channel [format "placed_cell_area_um2 %.0f" $cell_area]
 puts $channel [format "utilization_outside_macros_percent %.1f" $utilization]
+puts $channel [format "top_region_utilization_percent %.1f" $region_utilization]
 close $channel
 puts "constant nets: wrote $out_file"
