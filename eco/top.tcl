@@ -18,8 +18,12 @@ set eco_repair_rounds 4
 
 source eco/changes.tcl
 
-# Time the frozen top on its extracted wires with the patched partition
+# Time the frozen top on its extracted wires with the patched partition, with
+# the port budgets' reference register taken on those wires, as the frozen
+# top's routed repair took it
 extract_corners frozen
+read_constraints
+set_propagated_clock [all_clocks]
 slacks frozen
 note_layout
 

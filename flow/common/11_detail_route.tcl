@@ -53,7 +53,7 @@ if {$sram_hold_cell ne ""} {
 }
 repair_timing -hold -hold_margin [dict get $routed_margins hold]
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/11_congestion.rpt
 detailed_route -output_drc $build_dir/reports/11_drc.rpt
 
 # Fill, save and time the routed wires, since extraction drops the router's

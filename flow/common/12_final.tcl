@@ -35,8 +35,12 @@ save_stage final 1
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 puts "final: wrote $build_dir/final.v"
 
-# Time the routed wires at both corners, after saving
+# Time the routed wires at both corners, after saving. Read the constraints
+# again on the extracted wires, so that the port budgets refer to the
+# register at the routed mean, as the routed repair's did.
 extract_corners final
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage 12_final
 set report [open $build_dir/reports/12_final_slack.rpt w]
 foreach corner $late_corners {

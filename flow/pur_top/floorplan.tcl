@@ -256,7 +256,12 @@ set tracks_per_micron 0.0
 foreach {layer_name share} $route_adjustments {
     set layer [[$db getTech] findLayer $layer_name]
     if {[$layer getDirection] ne "VERTICAL"} continue
-    set tracks_per_micron [expr {$tracks_per_micron + (1.0 - $share) / [microns [$layer getPitchX]]}]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] < 1} {
+        error "floorplan: no upright tracks on $layer_name"
+    }
+    lassign [$grid getGridPatternX 0] origin count step
+    set tracks_per_micron [expr {$tracks_per_micron + (1.0 - $share) / [microns $step]}]
 }
 foreach sram $event_srams buffer {0 1 2 3} {
     set passing 0
