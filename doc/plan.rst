@@ -462,12 +462,14 @@ inward, and the lane logic fills the band between them.
 
 The writers' read data leave the event pair channels westward and run
 north to the merge along the west side of the event stack. Beside an SRAM
-Metal2, Metal4 and TopMetal1 are the upright layers, which global routing
-takes at 35%, 85% and 100% of their tracks, 2.94 tracks a micron. A
-corridor free of cells beside each event buffer gives every read data net
-that passes it one such track, beside the 4.8 um row gap. The floorplan
-script counts the nets from the writers' read data registers by query.
-The mouths of the pair channels stay open, because the nets leave there.
+Metal2, Metal4 and TopMetal1 are the upright layers. Their routing tracks
+lie 0.48, 0.48 and 3.28 um apart, and global routing takes 35%, 85% and
+100% of them, 2.80 tracks a micron. A corridor free of cells beside each
+event buffer gives every read data net that passes it one such track,
+beside the 4.8 um row gap. The floorplan script counts the nets from the
+writers' read data registers and reads the track pitches from the
+layout, both by query. The mouths of the pair channels stay open, because
+the nets leave there.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +482,10 @@ The mouths of the pair channels stay open, because the nets leave there.
      - none
    * - 1 and 2
      - 64 (writers 0 and 1)
-     - 22.08 um
+     - 23.04 um
    * - 3
      - 128 (all four writers)
-     - 43.68 um
+     - 46.08 um
 
 Without the corridor these nets filled the upright tracks in the 83 um
 beside event buffer 3 (241 nets with routes crossing it, against about
@@ -542,15 +544,18 @@ Constant inputs
 ~~~~~~~~~~~~~~~
 
 Synthesis ties every constant input of the top to one tie-high and one
-tie-low cell: 4,084 unused reset inputs of flip-flops, and the SRAMs'
-BIST, delay and bit-mask pins, 5,672 loads in all. Placement and repair
+tie-low cell: 4,086 unused reset inputs of flip-flops, 2 data inputs of
+flip-flops, and 1,584 SRAM pins (BIST, delay and bit-mask pins, and the
+data and enable pins of the event buffers' ports that the design does not
+use), 5,672 loads in all. Placement and repair
 then hang buffers behind those two cells across the die. A constant
 needs no buffer and has no timing, so the top drives its constant inputs
 by these rules:
 
 - a tie cell stands among its loads, with at most 8 loads (the cells'
-  fanout limit) within a 40 um square, so that its net stays on the
-  lower layers within a few rows;
+  fanout limit) that lay within a 40 um square at global placement, so
+  that its net stays on the lower layers within a few rows (legalization
+  then moves cells a few microns);
 - no buffer or inverter stands on a constant net;
 - the loads of one tie cell lie in one area, the ADC strip beside one
   partition or the top region east of the column, so that no constant
@@ -561,11 +566,15 @@ Liberty function and follows their nets through buffers and inverters to
 the loads. It removes the buffers and the old tie cells, sorts the loads
 by area and value along rows of 40 um bands, and cuts each run into tie
 cells of up to 8 loads inside a 40 um square, each placed at the middle of
-its loads. The constant nets are then kept from the repairs. The strip
-tie cells of release 1.2, one a group, are cases of this rule.
-``make constant-nets`` counts the tie cells, their loads and their wire
-on the routed top, and fails on a buffer or inverter on a constant net, a
-tie cell over 8 loads, or a constant net over a partition or channel.
+its loads. The constant nets are then kept from the repairs. The ADC
+strip's loads, which release 1.2 gave one tie cell a group with 57 loads
+behind buffers, get their tie cells by the same rule. ``make
+constant-nets`` counts the tie cells, their loads, their wire and the
+spread of each tie cell's pins on the routed top, and fails on a buffer or
+inverter on a constant net, a tie cell over 8 loads, or a constant net
+over a partition or channel. It reports the tie cells whose pins spread
+over more than 40 um, which legalization can cause, and does not fail on
+them.
 
 Power
 -----

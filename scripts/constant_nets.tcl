@@ -74,6 +74,8 @@ set repeater_area 0.0
 set wire 0.0
 set longest 0.0
 set fanouts [dict create]
+set widest 0.0
+set spread_ties 0
 proc follow {net} {
     global faults loads repeaters repeater_area wire longest
     if {[llength [$net getBTerms]]} {
@@ -120,6 +122,12 @@ foreach inst [$block getInsts] {
     incr ties
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set box [[$iterm getNet] getTermBBox]
+        set spread [microns [expr {max([$box dx], [$box dy])}]]
+        set widest [expr {max($widest, $spread)}]
+        if {$spread > $tie_span} {
+            incr spread_ties
+        }
         set fanout [follow [$iterm getNet]]
         dict incr fanouts $fanout
         if {$fanout > $tie_fanout} {
@@ -170,6 +178,8 @@ puts [format "constant nets: %d tie cells, %d loads, %d buffers and inverters (%
     $ties $loads $repeaters $repeater_area]
 puts [format "constant nets: %.0f um of routed wire, longest net %.1f um" $wire $longest]
 puts "constant nets: tie cells by fanout [lsort -integer -stride 2 $fanouts]"
+puts [format "constant nets: %d tie cells with pins spread over more than %.0f um, the widest %.1f um" \
+    $spread_ties $tie_span $widest]
 puts [format "constant nets: %d cells placed (%.0f um2), %.1f%% of the core outside the macros" \
     $cells $cell_area $utilization]
 puts [format "constant nets: top region east of the partitions %.1f%% placed (%.0f um2 of cells outside its SRAMs)" \
@@ -189,6 +199,8 @@ puts $channel [format "buffer_area_um2 %.0f" $repeater_area]
 puts $channel [format "routed_wire_um %.0f" $wire]
 puts $channel [format "longest_net_um %.1f" $longest]
 puts $channel "fanouts [lsort -integer -stride 2 $fanouts]"
+puts $channel "ties_spread_over_span $spread_ties"
+puts $channel [format "widest_spread_um %.1f" $widest]
 puts $channel "placed_cells $cells"
 puts $channel [format "placed_cell_area_um2 %.0f" $cell_area]
 puts $channel [format "utilization_outside_macros_percent %.1f" $utilization]
