@@ -481,3 +481,87 @@ against eight; the ADC inputs' setup and hold, with the strip register to
 partition pin wire longer by at most 31.68 um; the first top chain along
 the strip, about 770 flip-flops against 1,000; and the strip width's
 arithmetic.
+
+Constant inputs review
+----------------------
+
+The change of release 1.3 at the top, tie cells among their loads, the
+corridor beside the event stack and the port budgets' reference read again
+after the routed balancing (plan, *Constant inputs*, *Floorplan* and
+*Clocks*), was reviewed by reading the requirements and the changed plan,
+with no part in the change. The reviewer also read the flow scripts and
+queried the routed top of the working build (the layout of attempt 19,
+runs record *Constant inputs*), read-only. The sign-off command, DRC, LVS
+and the gate-level simulations were not run in the review. The rows give
+the fix that followed and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S19-1
+     - The reference register of the port budgets still depended on when
+       the constraints were read. The final stage and the late change's
+       top read them before the routed parasitics, and picked an ADC
+       strip register, where the routed repair, after them, picked a
+       merge register. On the same wires the worst slow hold read
+       0.147 ns one way and 0.186 ns the other, and one port path
+       (``test_mode`` to ``u_cfg_bridge.reset_stretch``) 0.147 and
+       0.312 ns. A path between the two readings would pass the routed
+       repair and then be mended by the late change, which would move
+       the frozen top.
+     - medium
+     - The final stage and the late change's top read the constraints
+       again on the extracted wires. Both now report the routed repair's
+       figures (slow hold 0.198 and 0.200 ns, fast 0.077 ns, on the layout
+       of attempt 20).
+     - ``make eco-top-unchanged``; the late change's figures file against
+       the detailed-routing stage's slack report
+   * - S19-2
+     - The corridor widths took TopMetal1 at its technology LEF pitch
+       (2.28 um), 2.94 tracks a micron. Its routing tracks lie 3.28 um
+       apart, 2.80 tracks a micron, so the corridors held about 61 and
+       122 tracks for 64 and 128 nets, short of the plan's one track a
+       net.
+     - medium
+     - The floorplan script reads the pitches from the layout's track
+       grids: corridors of 23.04 and 46.08 um. With them the global route
+       leaves 1 edge by 1 track at the north edge, where the narrower
+       corridors had left none (runs record *Constant inputs*).
+     - the floorplan log; global route of the top
+   * - S19-3
+     - The 40 um square held at global placement, but legalization
+       spread 19 tie cells' loads over more than 40 um (the widest
+       42.72 um), and no check reported it.
+     - low
+     - The plan states the square at global placement. ``make
+       constant-nets`` reports the tie cells whose pins spread over 40 um
+       and the widest, and does not fail on them.
+     - ``make constant-nets``
+   * - S19-4
+     - The plan counted 4,084 reset loads and named only BIST, delay and
+       bit-mask pins. The build has 4,086 reset loads, 2 data inputs of
+       flip-flops and 1,584 SRAM pins with unused port data and enables,
+       5,672 in all. The plan also called release 1.2's strip tie cells
+       cases of the rule, though each drove 57 loads.
+     - low
+     - The plan gives the build's counts and says that the strip's loads
+       now get their tie cells by the rule.
+     - plan, *Constant inputs*
+
+The reviewer checked these cases and found that they held: every constant
+net keeps its dont_touch mark and has no buffer, inverter, hold cell or
+diode; no tie load is a scan pin or a partition pin, and ``scan_en`` and
+``test_mode`` are reached by no tie cell; no routed constant net enters a
+partition, a channel or the strip's end gaps; tie cells of SRAM pins stand
+in the pair channels within 23 um of their loads; no instance and net of
+either final netlist share a name, and the routed top is equivalent to the
+RTL; the late change leaves the top the same to the byte; and the corridor
+counts and geometry follow the plan. The reviewer suspected, without a
+failing case, that ``make constant-nets`` judges the partition and channel
+rule by the pins' bounding box rather than the routed wire.

@@ -1,0 +1,221 @@
+Constant inputs and the event corridor
+======================================
+
+Release 1.3 changes how the top drives its constant inputs, and keeps a
+corridor free of cells beside the event stack. The partition, its layout
+and the RTL of both levels are unchanged, and synthesis gives the top the
+same netlist as release 1.2 (SHA-256 087e1094).
+
+Constant inputs
+---------------
+
+In the routed top of release 1.2, one tie-high cell drove 3,858 inputs,
+most of them unused resets of flip-flops, through 762 buffers spread across
+the die, and each group's strip tie cell drove its 57 registers through 9
+or 10 buffers. The buffers came from timing-driven global placement, which
+buffered the two tie nets of the synthesized netlist (1,082 buffers and
+inverters on constant nets after placement, 13 of them from synthesis).
+The placement repair then gave 1,584 loads a tie cell each and removed 269
+buffers, and left the rest. A constant has no timing, so these buffers
+served nothing, and runs record *Top routing* names their branches among
+the causes of overflow at the strip's end gaps.
+
+The new flow step (plan, *Constant inputs*) runs at the start of the
+placement repair. It found 2 tie cells, 1,062 buffers and inverters
+(8,528 um2) and 5,672 loads, and gave them 873 tie cells. ``make
+constant-nets`` on the routed tops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top
+     - Release 1.2 (clean run of 5ebe3f9)
+     - Release 1.3 (working build of 1a45c3f)
+   * - tie cells
+     - 1,590
+     - 873
+   * - tie cells by fanout
+     - 1,586 of 1, 3 of 3, 1 of 8 (through 762 buffers)
+     - 531 of 8, the rest 1 to 7
+   * - buffers and inverters on constant nets
+     - 800 (6,071 um2)
+     - 0
+   * - routed wire on constant nets
+     - 103,364 um (longest net 1,328 um)
+     - 53,514 um (longest net 126.7 um)
+   * - cells placed in the top
+     - 54,045
+     - 52,660
+   * - cell area, and its share of the core outside the macros
+     - 1,011,083 um2, 47.1%
+     - 1,000,966 um2, 46.6%
+   * - placed utilization of the top region east of the partitions,
+       outside its SRAMs
+     - 51.0% (988,839 um2)
+     - 50.4% (978,286 um2)
+
+The routed wire of a tie net is longer than its half-perimeter (37,229 um
+in all at the repair step), because legalization moves the tie cells and
+their loads. No constant net reaches a port, crosses a partition or a
+channel, and the repair reports no change to tie cells. The placement
+repair warns that 230 tie cells "hold too many pins or too much wire";
+it would give such loads tie cells of their own, and the constant nets
+are kept from it on purpose.
+
+Global routing
+--------------
+
+Each attempt was judged at global route (stage 10 of the flow, after its
+repair and incremental reroute), as in runs record *Top routing*. Release
+1.2's clean build logged 9 edges by 9 tracks at the first global route
+and 6 by 6 after the incremental reroute; its record gave 7 by 7, from
+attempt 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cause it answers
+     - Overflow, edges by tracks
+     - Setup at global route
+     - Where the overflow went
+   * - 17. release 1.2, with tie cells among their loads and no buffer on
+       a constant net
+     - the tie nets' branches
+     - 1 by 1
+     - +0.680
+     - beside event buffer 3's west edge, 7 um above its bottom (x 2,614
+       to 2,621 um, y 612 to 619 um): 21 of 21 upright tracks, among them
+       8 of the writers' read data nets
+   * - 18. as 17, with one corridor free of cells 43.68 um wide beside
+       event buffers 2 and 3, across the mouth of their pair channel
+     - the event corridor, width from the 128 read data nets
+     - 8 by 8
+     - +0.677
+     - 2 at the mouth of the pair channel (horizontal), whose cells could
+       no longer spread west; 6 beside the column's east edge at groups
+       1, 2 and 3; not kept
+   * - 19. as 17, with a corridor beside each of event buffers 1 to 3 as
+       wide as the read data nets that pass it, the channel mouths open
+     - the event corridor
+     - 0
+     - +0.502
+     - none
+   * - 19, with the constraints read again after the routed balancing
+       (below)
+     - a hold miss hidden from the routed repair
+     - 0
+     - +0.502
+     - none
+   * - 20. as 19, with TopMetal1 counted at its routing tracks' pitch,
+       corridors of 23.04 and 46.08 um (design review S19-2)
+     - the corridor's arithmetic
+     - 1 by 1
+     - +0.598
+     - at the north edge, 36 um west of spectrum bank 3, among the scan
+       pins (x 2,506 to 2,513 um, y 2,066 to 2,074 um, horizontal)
+
+In the layout of attempt 17, 241 nets had routes crossing y = 650 um in
+the 83 um beside event buffer 3, against about 242 upright tracks (21 in a
+7.2 um gcell). 198 of them run from the event stack's pair channels to
+cells north of it, 128 of these the writers' read data. Attempt 18 gave
+the read data room, but its one box also took the rows at the west end of
+the pair channel between buffers 2 and 3, where the nets leave. Attempt 19
+gives each buffer its own box and leaves the mouths open (plan,
+*Floorplan*), and its global route showed no overflow. The design review
+then found that the script had counted TopMetal1 at the technology LEF's
+pitch of 2.28 um, where its routing tracks lie 3.28 um apart, so the
+corridors held about 61 and 122 tracks for 64 and 128 nets. Attempt 20
+reads the pitches from the layout's track grids and widens the corridors
+by 0.96 and 2.4 um. The event corridor stays clear, but one single-track
+edge appears at the north edge, a place that no change aimed at. Attempt
+20 is the design of release 1.3, so ``top_global_route`` stays in
+``signoff/pending`` with 1 edge by 1 track.
+
+The detailed-routing stage reroutes the nets that its routed repair
+changed (hold cells, clock delay cells and resized drivers) by an
+incremental global route before it routes them in detail. In attempt 20
+that reroute logs 45 edges by 46 tracks (``reports/11_congestion.rpt``):
+40 upright edges within 80 um east of the column's east edge, where the
+partitions' output registers feed the top, and 5 in the ADC strip
+(release 1.2: none; attempt 17: 2 by 2; attempt 19: 4 by 4). Detailed
+routing then ends with no violation. The README lists this.
+
+The late change
+---------------
+
+With attempt 19, ``make eco`` moved the frozen top: its ECO top added 207
+cells. The late change's session read the frozen top's slow-corner hold as
+0.019 ns, under the routed margin of 0.05 ns, and repaired it. The path
+runs from ``scan_in[17]`` through its port buffer and one hold buffer to
+the first register of that chain in the sum tree, whose clock arrives
+0.7 ns after the mean. The flow's detailed-routing stage had reported
+0.185 ns for the same layout, because the port budgets refer to the
+register that lies nearest the clock's mean arrival when the constraints
+are read, and that stage read them before its clock balancing moved the
+tree. It now reads them again after the balancing (plan, *Clocks*). The
+stage then repaired the path, and ``make eco`` leaves the top the same to
+the byte again. The partition, which balances no clock, runs the same
+commands, and its DEF and GDS are unchanged. The design review (row
+S19-1) found the same dependence in the final stage and the late change's
+top, which read the constraints before the routed parasitics and picked
+an ADC strip register. Both now read them again on the extracted wires,
+and on the layout of attempt 20 the three report the same hold (slow
+0.198 to 0.200 ns, fast 0.077 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt 19, flow figures (ns)
+     - Constraints read once
+     - Read again after the balancing
+   * - detailed routing stage, slow hold as it reports it
+     - +0.185
+     - +0.186
+   * - final stage, slow setup and hold
+     - +0.460, +0.019
+     - +0.460, +0.147
+   * - final stage, fast setup and hold
+     - +2.262, +0.042
+     - +2.268, +0.071
+   * - cells that the late change adds at the top
+     - 207
+     - 0
+
+Hold cells and timing
+---------------------
+
+Sign-off ``slack`` (``--only slack,electrical``) of the working builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ns)
+     - Hold (ns)
+     - Hold cells (``make hold-cells``)
+   * - release 1.2
+     - +0.468
+     - +0.065
+     - 590
+   * - attempt 17
+     - +0.226
+     - +0.065
+     - 1,176
+   * - attempt 19
+     - +0.514
+     - +0.058
+     - 1,087
+   * - attempt 19, constraints read again
+     - +0.514
+     - +0.074
+     - 899
+
+Attempt 17's setup fell to +0.226 ns on a spectrum path: the AXI write
+strobe ``u_spectrum.bus_write`` drives 117 fF from a size-1 flip-flop, and
+two gates of size 1 on the way drive 92 and 108 fF of wire to the northern
+banks (slews of 1.26 and 0.87 ns), 9.1 ns of arrival against 9.3. The flow
+repairs only paths under its margin, so it left these cells small. In
+attempt 19 the worst path is the sum tree's pending sum of lane 9
+(``u_pending.sum_right[9]`` to ``pending_sum[9][20]``), and no spectrum
+path is among the reported ones.
