@@ -1,6 +1,72 @@
 Release
 =======
 
+Gate-level failure of commit 13670a5
+------------------------------------
+
+The clean run of commit 13670a5 (release 1.2) failed the sign-off's
+gate-level registers run at ``pur_top`` from start 1::
+
+   fail final/test=registers: fails from seed1: BENCH FAIL, after: ERROR 3457000: BASELINE_VALUE at 000014c0: read 0009e270, expected 00000000
+
+The layouts of 13670a5 and ad67527 were built again from their own
+checkouts in build folders of their own. Their DEFs equal those of the
+clean runs, and ``signoff run signoff/pur_top.toml --only gatesim`` with
+its own ``--out`` failed on 13670a5 (21 of 22 items) and passed on ad67527
+(22 of 22). The failing run's ``.cmd`` file repeats the same five errors.
+Copies of both runs, with a dump of group 1's 452 variables after each of
+the first 40 clock edges, gave the first difference.
+
+- At time 0 every register of group 1 holds the same value in both runs.
+- The first register that differs is ``u_group1.reset_edge_n``, after the
+  first edge (4 ns): 0 in the failing run, 1 in the passing one. It
+  samples the partition's ``rst_n`` pin, which comes from the top's
+  ``group_rst_q[1]``, which copies the core reset synchronizer. None of
+  the three has a reset. In the failing run all three start at 0, so group
+  1's reset is low from time 0 and never falls.
+- The baseline registers reset on a falling edge of that reset and are
+  clocked through the lane's clock gates, which stay shut during reset.
+  With neither edge they keep their start values: lane 0's baseline
+  starts at 09e270d4, which reads back as 0009e270. In the passing run the
+  reset falls at 18 ns and clears them.
+
+The sign-off's simulation carries no clock buffers: its flattened
+netlist puts every ``clk`` register and the four partition clock pins on
+the ``clk`` port's net, so unequal clock branches cannot race there.
+Group 1's clock pin is 3 cells from ``clk`` in both layouts, and the top
+registers that feed it 8 to 10. The layout matters only through names.
+The simulator draws each register's start value from the seed and the
+register's name, and the flattened top numbers its registers in netlist
+order, so ``group_rst_q[1]`` was ``_s35004_0`` in one layout and
+``_s35089_0`` in the other and drew another value.
+
+The same failure shows on every netlist from other starts of the
+registers run: starts 1, 16, 17, 18, 20 and 31 of 1 to 40 on 13670a5's
+final netlist, 13, 15, 31, 35 and 38 on ad67527's (which equals release
+1.2's), 37 on the synthesized netlist, and 13 of 200 starts on the RTL.
+The all-ones start never fails. The sign-off draws starts 1 to 3.
+
+The cause is the simulation model, not the layout or a clock race. In
+the cells the reset acts on its level, so the registers are cleared while
+it is held. The sign-off simulates in two states from random starts, and
+its cells and the RTL act on an asynchronous reset only at its edge, which
+a reset held from time 0 never has. In four states the start is X and X
+to 0 is a falling edge. ``make registers-x`` and ``registers-x-eco`` run
+the same registers test on both builds' final netlists in four states from
+X, and pass. Their test fails on a partition copy whose baseline bit has
+no reset (``tests/cases/registers_x_bad``). The item stays open as a tool
+row (``gatesim_reset_from_start`` in ``signoff/pending``), although the
+released layout passes the sign-off's own draw.
+
+The design could avoid the edge altogether: with the lane clock gates
+open during reset, every gated register would see a clock edge while the
+reset is low. On copies outside the project that change made all 200 RTL
+starts and starts 1 to 40 of 13670a5's netlist pass. It changes the
+frozen partition, which this release keeps, so it is not made, and the
+README lists it. Holding the reset high for a few cycles before asserting
+it, in the bench, passed as well, but the bench is locked and would then
+no longer cover a reset held from power-up.
+
 Release 1.2
 -----------
 
@@ -71,7 +137,8 @@ equivalence check, with the partitions compared at their pins, and its
 only change against c42cc67, whose gate-level runs passed, is group 1's
 clock pin moved from its delay cell to the tree's leaf net. Commit
 ad67527 leaves group 1 with no delay cell too, and its gate-level runs
-pass, so the failure's cause was not found; it is listed as open.
+pass. Release 1.3 found the cause (*Gate-level failure of commit 13670a5*
+above).
 
 Release 1.1
 -----------

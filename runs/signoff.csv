@@ -29,19 +29,19 @@ pur_group_eco,timed_endpoints,12443
 pur_group_eco,wire_length_um,850812
 pur_top,bench_cycles,27860
 pur_top,bench_events_per_kcycle,249.9
-pur_top,cell_area_um2,1.00097e+06
+pur_top,cell_area_um2,1.01247e+06
 pur_top,core_area_um2,6.89044e+06
 pur_top,die_area_um2,6.91559e+06
 pur_top,excepted_endpoints,8
 pur_top,exceptions,12
-pur_top,hold_slack_ns,0.074252
+pur_top,hold_slack_ns,0.076526
 pur_top,max_delays_ns,6.666
 pur_top,period_ns,6.666
-pur_top,power_mw,185.962
-pur_top,setup_slack_ns,0.514047
+pur_top,power_mw,186.469
+pur_top,setup_slack_ns,0.296098
 pur_top,synth_cells,44582
 pur_top,timed_endpoints,46234
-pur_top,wire_length_um,3.38789e+06
+pur_top,wire_length_um,3.50993e+06
 pur_top_eco,bench_cycles,27860
 pur_top_eco,bench_events_per_kcycle,249.9
 pur_top_eco,cell_area_um2,1.00097e+06

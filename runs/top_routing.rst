@@ -316,8 +316,9 @@ group 1's four baseline values read non-zero after reset. Its layout
 differed from c42cc67's, which passed, only in group 1's clock pin, which
 hung on the tree's leaf net with no delay cell, and the equivalence check
 found the top equal to the RTL. The layout of ad67527 leaves group 1
-without a delay cell as well and passes, so the cause of that failure was
-not found.
+without a delay cell as well and passes. Release 1.3 traced the failure
+to the sign-off's two-state random start, not to the layout (runs record
+*Release*).
 
 Other checks on the new top
 ---------------------------
