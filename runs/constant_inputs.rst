@@ -57,10 +57,10 @@ constant-nets`` on the routed tops:
 The routed wire of a tie net is longer than its half-perimeter (37,229 um
 in all at the repair step), because legalization moves the tie cells and
 their loads. No constant net reaches a port, crosses a partition or a
-channel, and the repair reports no change to tie cells. The placement
-repair warns that 230 tie cells "hold too many pins or too much wire";
-it would give such loads tie cells of their own, and the constant nets
-are kept from it on purpose.
+channel, and the repair changes no tie cell. The placement repair warns
+that it would give the loads of 228 tie cells tie cells of their own, and
+keeps them, since the constant nets are kept from it on purpose (the
+warning is quoted in ``tools/README.rst``).
 
 Global routing
 --------------
