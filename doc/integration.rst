@@ -91,6 +91,13 @@ north and south edges follow the corridor west of the SRAMs, which now
 begins at x = 2,035.12 um (release 1.1: 2,003.44 um), so take the top's LEF
 of release 1.2 for their places.
 
+Release 1.3 keeps every pin on its edge and inside the ranges above, and
+the ADC pins in their places. The pin placer, which follows the netlist
+that the floorplan holds, put 158 of the top's 213 pins in other places
+along their ranges: every event and AXI4-Lite pin, ``adc_valid`` (within
+its 40 um at the middle of the west edge) and 15 scan pins. Take the
+top's LEF of release 1.3 for their places.
+
 Inputs are timed with an ``sg13g2_buf_4`` driver, outputs with the loads
 of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).
 Every budget is a delay outside the block measured from the mean clock
@@ -145,7 +152,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the clean ``make signoff`` of release 1.2 (README, runs record
+Figures of the clean ``make signoff`` of release 1.3 (README, runs record
 *Release*):
 
 .. list-table::
@@ -159,27 +166,27 @@ Figures of the clean ``make signoff`` of release 1.2 (README, runs record
    * - frozen
      - ``func`` slow
      - +0.033 ns
-     - +0.210 ns
-     - 2.433 / 2.642 / 2.751, 2.571 / 2.677 / 2.834 ns
+     - +0.217 ns
+     - 2.863 / 3.026 / 3.208, 2.962 / 3.074 / 3.218 ns
    * - frozen
      - ``func`` fast
-     - +2.278 ns
-     - +0.045 ns
-     - 0.940 / 0.984 / 1.031, 0.962 / 1.006 / 1.058 ns
+     - +2.162 ns
+     - +0.077 ns
+     - 1.061 / 1.122 / 1.179, 1.106 / 1.150 / 1.198 ns
    * - ECO
      - ``func`` slow
-     - +0.052 ns
+     - +0.047 ns
      - +0.191 ns
-     - 2.433 / 2.642 / 2.751, 2.179 / 2.718 / 2.942 ns
+     - 2.863 / 3.026 / 3.208, 2.571 / 3.116 / 3.326 ns
    * - ECO
      - ``func`` fast
-     - +2.274 ns
-     - +0.024 ns
-     - 0.940 / 0.984 / 1.031, 0.799 / 1.020 / 1.093 ns
+     - +2.154 ns
+     - +0.077 ns
+     - 1.061 / 1.122 / 1.179, 0.945 / 1.164 / 1.233 ns
 
-In ``shift`` both builds have at least +6.14 ns of setup and +0.024 ns of
+In ``shift`` both builds have at least +6.13 ns of setup and +0.077 ns of
 hold. No endpoint is unconstrained in any session. The paths that cross
-between the levels have at least +1.114 ns of setup and +0.108 ns of
+between the levels have at least +1.176 ns of setup and +0.128 ns of
 hold. The flat figures use the
 flow's extraction, which reads the partition's worst path about 0.07 ns
 slower than the sign-off's.

@@ -21,42 +21,46 @@ served nothing, and runs record *Top routing* names their branches among
 the causes of overflow at the strip's end gaps.
 
 The new flow step (plan, *Constant inputs*) runs at the start of the
-placement repair. It found 2 tie cells, 1,062 buffers and inverters
-(8,528 um2) and 5,672 loads, and gave them 873 tie cells. ``make
-constant-nets`` on the routed tops:
+placement repair. In the clean run of release 1.3 it found 2 tie cells,
+1,110 buffers and inverters (8,920 um2) and 5,672 loads, and gave them 859
+tie cells: 822 in the top region and 9 or 10 in the strip beside each
+group. ``make constant-nets`` on the routed tops of the clean runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Routed top
      - Release 1.2 (clean run of 5ebe3f9)
-     - Release 1.3 (working build of 1a45c3f)
+     - Release 1.3 (clean run of a711a43)
    * - tie cells
      - 1,590
-     - 873
+     - 859
    * - tie cells by fanout
      - 1,586 of 1, 3 of 3, 1 of 8 (through 762 buffers)
-     - 531 of 8, the rest 1 to 7
+     - 523 of 8, the rest 1 to 7 (34 with pins spread over more than
+       40 um, the widest 44.2 um)
    * - buffers and inverters on constant nets
      - 800 (6,071 um2)
      - 0
    * - routed wire on constant nets
      - 103,364 um (longest net 1,328 um)
-     - 53,514 um (longest net 126.7 um)
+     - 54,852 um (longest net 128.7 um)
    * - cells placed in the top
      - 54,045
-     - 52,660
+     - 53,765
    * - cell area, and its share of the core outside the macros
      - 1,011,083 um2, 47.1%
-     - 1,000,966 um2, 46.6%
+     - 1,012,470 um2, 47.1%
    * - placed utilization of the top region east of the partitions,
        outside its SRAMs
      - 51.0% (988,839 um2)
-     - 50.4% (978,286 um2)
+     - 50.8% (985,662 um2)
 
-The routed wire of a tie net is longer than its half-perimeter (37,229 um
+The routed wire of a tie net is longer than its half-perimeter (37,246 um
 in all at the repair step), because legalization moves the tie cells and
-their loads. No constant net reaches a port, crosses a partition or a
+their loads. The tie rule saves about 13,000 um2 of tie cells and buffers
+(attempt 19 placed 52,660 cells in 1,000,966 um2), but the hold cells of
+release 1.3 (below) took that back. No constant net reaches a port, crosses a partition or a
 channel, and the repair changes no tie cell. The placement repair warns
 that it would give the loads of 228 tie cells tie cells of their own, and
 keeps them, since the constant nets are kept from it on purpose (the
@@ -210,6 +214,10 @@ Sign-off ``slack`` (``--only slack,electrical``) of the working builds:
      - +0.514
      - +0.074
      - 899
+   * - attempt 20, release 1.3 (clean run of a711a43)
+     - +0.296
+     - +0.077
+     - 1,472
 
 Attempt 17's setup fell to +0.226 ns on a spectrum path: the AXI write
 strobe ``u_spectrum.bus_write`` drives 117 fF from a size-1 flip-flop, and
@@ -219,3 +227,67 @@ repairs only paths under its margin, so it left these cells small. In
 attempt 19 the worst path is the sum tree's pending sum of lane 9
 (``u_pending.sum_right[9]`` to ``pending_sum[9][20]``), and no spectrum
 path is among the reported ones.
+
+Attempt 20's setup fell to +0.296 ns on the same kind of path, from the
+spectrum's bus bin register ``bus_bin[10]`` through size-1 gates that
+drive 167 to 180 fF of wire to bank 2's ``take_data[21]``, with slews up to
+1.5 ns. Its flow figure at the final stage was +0.047 ns, above the routed
+repair's margin of 0.03 ns, so nothing was resized. The specification's
+bar is met, but the top keeps less setup than release 1.2 (+0.468 ns).
+
+The hold cells follow the tree. Release 1.3's 1,472 cells (release 1.2:
+590) are 627 at the ADC inputs, 155 at the SRAM inputs (32 of them the
+SRAM delay cells), 25 at the livetime counters, 13 at the partition ports
+and 652 at other registers. 217 of the last feed the sum tree's input
+registers ``trap_c1``, which capture the partitions' trapezoids, and 86
+the partitions' read data registers ``group_rdata_q``. At the fast corner
+the ADC strip's registers see the clock 0.047 ns after the top's register
+mean, where the ADC inputs' hold budget counts from that mean, so every
+ADC input needs delay. The four partitions' registers stand 0.007 to
+0.041 ns after the top's mean at the fast corner. Why the sum tree's input
+registers need more cells than in release 1.2 was not traced; 345 of the
+hold cells stand within 90 um east of the column, where those registers
+are. The attempts show how far the
+count moves with the placement alone: 1,176 in attempt 17, 1,087 and 899
+in attempt 19 and 1,472 in attempt 20, with the same netlist and the same
+clock settings. Release 1.3 did not aim at the hold cells.
+
+Flat timing, clean runs (``make flat-timing``, ``flat-timing-eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, mode and corner
+     - Release 1.2, setup / hold (ns)
+     - Release 1.3, setup / hold (ns)
+   * - frozen, ``func`` slow
+     - +0.033 / +0.210
+     - +0.033 / +0.217
+   * - frozen, ``func`` fast
+     - +2.278 / +0.045
+     - +2.162 / +0.077
+   * - ECO, ``func`` slow
+     - +0.052 / +0.191
+     - +0.047 / +0.191
+   * - ECO, ``func`` fast
+     - +2.274 / +0.024
+     - +2.154 / +0.077
+
+The flat slow setup lies inside the partition in both releases (release
+1.2's record). The ECO build's fell by 5 ps and the fast-corner setup of
+both builds by about 0.12 ns, while the flat hold at the fast corner rose
+in both builds; their worst paths in release 1.3 were not traced. The
+paths that cross between the levels keep at least +1.176 ns of setup and
++0.128 ns of hold.
+
+
+Pins
+----
+
+The top's pins stay on their edges and inside their ranges, and the ADC
+pins in their places, but the pin placer, which follows the netlist that
+the floorplan holds, put 158 of the 213 in other places along their
+ranges: every event and AXI4-Lite pin, ``adc_valid`` and 15 scan pins.
+The floorplan no longer moves the strip's tie loads, and that changed
+the netlist it places pins for. The integration notes say so, and the
+top's LEF of release 1.3 gives the places.

@@ -1,6 +1,48 @@
 Release
 =======
 
+Release 1.3
+-----------
+
+Release 1.3 is commit a711a43, tagged ``v1.3``. It changes the top's
+layout scripts alone (runs record *Constant inputs*): tie cells among
+their loads with no buffer on a constant net, corridors free of cells
+beside the event stack, and the port budgets' reference read again after
+the routed clock balancing and on the extracted wires. One ``make signoff
+SIGNOFF_CORES=12`` ran on a fresh clone of a711a43 beside the locked
+limits, with an empty ``build/`` and an empty home, with no other run
+beside it. Exit 0 after 2,273 s.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.033 ns, TNS 0.000, hold +0.217 ns, unconstrained 0, ...: pass
+   func fast: setup +2.162 ns, TNS 0.000, hold +0.077 ns, unconstrained 0, ...: pass
+   func slow: setup +0.047 ns, TNS 0.000, hold +0.191 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.154 ns, TNS 0.000, hold +0.077 ns, unconstrained 0, ...: pass   (ECO build)
+   registers from X: pur_top pass
+   registers from X: pur_top_eco pass
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, c7fa8f1b884bce44: pass
+   signoff: the command and the own checks ran clean
+
+Every level ran under the release bars, with the three rows of
+``signoff/pending`` in place (``top_global_route``,
+``top_eco_frozen_layout`` and ``gatesim_reset_from_start``). The top's DEF
+and GDS (SHA-256 c7fa8f1b and b91db318) equal the working build's. The
+partitions' DEF and GDS of both builds equal release 1.0's (d542b5a9 and
+d3055b52 frozen, 9ccf456b and 174fa7a9 ECO), and synthesis gave the top
+release 1.1's netlist (087e1094). The sign-off's gate-level runs passed at
+both tops from its own starts.
+
+Before it, one clean run of commit bab9bbe, whose corridors were sized
+from TopMetal1's technology LEF pitch, was stopped about seven minutes
+in, when the design review found that sizing wrong (runs record
+*Constant inputs*). It gave no verdict.
+
 Gate-level failure of commit 13670a5
 ------------------------------------
 
