@@ -92,8 +92,8 @@ begins at x = 2,035.12 um (release 1.1: 2,003.44 um), so take the top's LEF
 of release 1.2 for their places.
 
 Release 1.3 keeps every pin on its edge and inside the ranges above, and
-the ADC pins in their places. The pin placer, which follows the netlist
-that the floorplan holds, put 158 of the top's 213 pins in other places
+the ADC pins in their places. The pin placer put 158 of the top's 213
+pins in other places
 along their ranges: every event and AXI4-Lite pin, ``adc_valid`` (within
 its 40 um at the middle of the west edge) and 15 scan pins. Take the
 top's LEF of release 1.3 for their places.

@@ -288,6 +288,7 @@ The top's pins stay on their edges and inside their ranges, and the ADC
 pins in their places, but the pin placer, which follows the netlist that
 the floorplan holds, put 158 of the 213 in other places along their
 ranges: every event and AXI4-Lite pin, ``adc_valid`` and 15 scan pins.
-The floorplan no longer moves the strip's tie loads, and that changed
-the netlist it places pins for. The integration notes say so, and the
-top's LEF of release 1.3 gives the places.
+The floorplan stage places the pins after it has dropped the strip tie
+cells of release 1.2 and set the corridors' blockages; which of the two
+moved them was not traced. The integration notes say so, and the top's
+LEF of release 1.3 gives the places.
