@@ -411,3 +411,23 @@ diagnosis.
      - 0
      - 1,000,966
      - *Constant inputs*
+   * - corridor from the routing tracks' pitch (attempt 20), to GDS, sign-off slack
+     - pur_top
+     - GDS, sign-off placement, routing, power and slack
+     - +0.296
+     - 0
+     - +0.077
+     - 1
+     - 0
+     - 1,012,470
+     - *Constant inputs*
+   * - clean make signoff of release 1.3 (commit a711a43), both builds
+     - all four
+     - SIGNOFF PASS at every level under the release bars, own checks pass
+     - +0.102 / +0.296 / +0.113 / +0.296
+     - 0
+     - +0.090 / +0.077 / +0.087 / +0.077
+     - 1 (both tops)
+     - 0
+     - 259,477 / 1,012,470 / 273,426 / 1,012,470
+     - *Release*
