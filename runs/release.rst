@@ -43,6 +43,14 @@ from TopMetal1's technology LEF pitch, was stopped about seven minutes
 in, when the design review found that sizing wrong (runs record
 *Constant inputs*). It gave no verdict.
 
+A rehearsal of ``.ci/run`` on a clean clone of commit 9cd0cbb, which
+differs from a711a43 in documents and in the reports of ``make
+constant-nets``, with an empty home and no other run beside it, printed
+"ci: every step passed" after 1,255 s (20 min 55 s). ``make
+antenna-strict`` on the same top layout (working build) found 0 markers,
+deck exit 0 after 1,111 s. The tops' sign-off slack with the flow
+platform's Liberty 0.1.3 was +0.348 / +0.095 ns setup / hold at both.
+
 Gate-level failure of commit 13670a5
 ------------------------------------
 
