@@ -19,11 +19,9 @@ set eco_repair_rounds 4
 source eco/changes.tcl
 
 # Time the frozen top on its extracted wires with the patched partition, with
-# the port budgets' reference register taken on those wires, as the frozen
-# top's routed repair took it
+# the constraints read again on them as at the frozen top's routed repair
 extract_corners frozen
-read_constraints
-set_propagated_clock [all_clocks]
+reread_constraints
 slacks frozen
 note_layout
 

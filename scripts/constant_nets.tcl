@@ -22,29 +22,6 @@ proc microns {value} {
     expr {$value / double($::dbu)}
 }
 
-# Kind of a cell from its Liberty: tie value 0 or 1, buffer, inverter, or ""
-proc cell_kind {master} {
-    set name [$master getName]
-    if {[info exists ::kinds($name)]} {
-        return $::kinds($name)
-    }
-    set kind ""
-    set lib_cell [get_lib_cells -quiet */$name]
-    if {[llength $lib_cell] == 1} {
-        set lib_cell [lindex $lib_cell 0]
-        set pins [get_lib_pins -quiet -of_objects $lib_cell]
-        if {[get_property $lib_cell is_buffer]} {
-            set kind buffer
-        } elseif {[get_property $lib_cell is_inverter]} {
-            set kind inverter
-        } elseif {[llength $pins] == 1 && [get_property [lindex $pins 0] function] in {0 1}} {
-            set kind [get_property [lindex $pins 0] function]
-        }
-    }
-    set ::kinds($name) $kind
-    return $kind
-}
-
 # Partitions and the channels between them
 set boxes {}
 set partitions {}

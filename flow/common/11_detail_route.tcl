@@ -35,14 +35,9 @@ foreach clock $balanced_clocks {
     delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max 0
 }
 
-
-# Read the constraints again once the tree has moved. The port budgets refer
-# to the register nearest the clock's mean arrival when they are read, and
-# after the balancing an older choice can stand far from the mean, which hid
-# a hold miss at a scan input from the repair below.
+# Read the constraints again once the balancing has moved the tree
 if {$leaf_margin ne "" || [llength $blocks] || [llength $balanced_clocks]} {
-    read_constraints
-    set_propagated_clock [all_clocks]
+    reread_constraints
 }
 
 repair_design -cap_margin 20 -slew_margin 10

@@ -35,12 +35,10 @@ save_stage final 1
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 puts "final: wrote $build_dir/final.v"
 
-# Time the routed wires at both corners, after saving. Read the constraints
-# again on the extracted wires, so that the port budgets refer to the
-# register at the routed mean, as the routed repair's did.
+# Time the routed wires at both corners, after saving, with the constraints
+# read again on them
 extract_corners final
-read_constraints
-set_propagated_clock [all_clocks]
+reread_constraints
 report_stage 12_final
 set report [open $build_dir/reports/12_final_slack.rpt w]
 foreach corner $late_corners {

@@ -5,6 +5,11 @@ source flow/common/init.tcl
 read_lefs
 open_stage 6_scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Run the level's own steps ahead of the repair
+foreach step $repair_steps {
+    source $step
+}
 estimate_parasitics -placement
 
 # Buffer the ports where the level asks for it

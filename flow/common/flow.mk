@@ -29,13 +29,12 @@ endef
 
 # $(call level_flow,LEVEL): the stages of one level. Before the call, the level sets
 # LEVEL_RTL, LEVEL_FLOW_SDC, LEVEL_SDC_FILES and LEVEL_LEFS (netlist summary), and
-# may name its own scripts for the scan stitch, the repair, the clock tree and the placed
-# picture, with their inputs.
+# may name its own scripts for the scan stitch, the clock tree and the placed
+# picture, with their inputs, and the inputs of its repair steps.
 define level_flow
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_STITCH_SCRIPT ?= 6_scan_stitch
 $(1)_STITCH_INPUTS ?= flow/common/6_scan_stitch.tcl flow/common/scan_nets.tcl
-$(1)_REPAIR_SCRIPT ?= 7_repair
 $(1)_REPAIR_INPUTS ?= flow/common/7_repair.tcl
 $(1)_CTS_SCRIPT ?= 9_cts
 $(1)_CTS_INPUTS ?= flow/common/9_cts.tcl flow/common/sram_clock.tcl
@@ -69,7 +68,7 @@ $(BUILD)/$(1)/6_scan_stitch.odb: $(BUILD)/$(1)/stamps/6_scan_stitch
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/7_repair,$(BUILD)/$(1)/6_scan_stitch.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) $$($(1)_REPAIR_INPUTS)))
 $(BUILD)/$(1)/7_repair.odb: $(BUILD)/$(1)/stamps/7_repair
-	$$(call layout_stage,$(1),$$($(1)_REPAIR_SCRIPT),7_repair)
+	$$(call layout_stage,$(1),7_repair)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/8_detail_place,$(BUILD)/$(1)/7_repair.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/8_detail_place.tcl))
 $(BUILD)/$(1)/8_detail_place.odb: $(BUILD)/$(1)/stamps/8_detail_place

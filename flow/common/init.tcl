@@ -47,6 +47,7 @@ set leaf_margin {}
 set sram_hold_cell {}
 set balanced_clocks {}
 set limit_repair_rounds 3
+set repair_steps {}
 source flow/$level/settings.tcl
 
 proc sram_lef {name} {
@@ -109,6 +110,38 @@ proc read_constraints {{file ""}} {
     if {$file eq ""} { set file $::env(FLOW_SDC) }
     read_sdc $file
     hook after_sdc
+}
+
+# Read the flow's constraints again on a routed tree. The port budgets refer
+# to the register nearest the clock's mean arrival when they are read, so
+# after the tree or its wires have changed, an older choice can stand far
+# from the mean and hide hold misses at the ports.
+proc reread_constraints {} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Kind of a cell from its Liberty: tie value 0 or 1, buffer, inverter, or ""
+proc cell_kind {master} {
+    set name [$master getName]
+    if {[info exists ::cell_kinds($name)]} {
+        return $::cell_kinds($name)
+    }
+    set kind ""
+    set lib_cell [get_lib_cells -quiet */$name]
+    if {[llength $lib_cell] == 1} {
+        set lib_cell [lindex $lib_cell 0]
+        set pins [get_lib_pins -quiet -of_objects $lib_cell]
+        if {[get_property $lib_cell is_buffer]} {
+            set kind buffer
+        } elseif {[get_property $lib_cell is_inverter]} {
+            set kind inverter
+        } elseif {[llength $pins] == 1 && [get_property [lindex $pins 0] function] in {0 1}} {
+            set kind [get_property [lindex $pins 0] function]
+        }
+    }
+    set ::cell_kinds($name) $kind
+    return $kind
 }
 
 # Extract the routed wires for every corner, or for the one corner of a session that

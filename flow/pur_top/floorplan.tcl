@@ -263,10 +263,12 @@ foreach {layer_name share} $route_adjustments {
     lassign [$grid getGridPatternX 0] origin count step
     set tracks_per_micron [expr {$tracks_per_micron + (1.0 - $share) / [microns $step]}]
 }
+# A writer's nets leave its pair's channel below the pair's upper buffer
+# (2 * pair + 1) and pass that buffer and every one above it.
 foreach sram $event_srams buffer {0 1 2 3} {
     set passing 0
     dict for {writer count} $writer_nets {
-        if {$writer < $buffer - $buffer % 2 || ($buffer % 2 && $writer <= $buffer)} {
+        if {$buffer >= 2 * ($writer / 2) + 1} {
             incr passing $count
         }
     }

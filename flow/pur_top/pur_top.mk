@@ -41,8 +41,7 @@ pur_top_CTS_SCRIPT := ../pur_top/9_cts
 pur_top_CTS_INPUTS := flow/common/sram_clock.tcl flow/common/clock_balance.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl
 
 # Tie the top's constant inputs beside their loads ahead of the repair
-pur_top_REPAIR_SCRIPT := ../pur_top/7_repair
-pur_top_REPAIR_INPUTS := flow/pur_top/7_repair.tcl flow/pur_top/tie_cells.tcl
+pur_top_REPAIR_INPUTS := flow/common/7_repair.tcl flow/pur_top/tie_cells.tcl
 
 # Picture of the placed top with the supply grid hidden
 pur_top_PLACED_PICTURE := flow/common/routed_picture.tcl

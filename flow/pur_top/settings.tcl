@@ -54,6 +54,7 @@ set tie_high_cell sg13g2_tiehi
 set tie_low_cell sg13g2_tielo
 set tie_fanout 8
 set tie_span 40.0
+set repair_steps {flow/pur_top/tie_cells.tcl}
 
 # Placement, with a buffer on every port that switches
 set place_density 0.70

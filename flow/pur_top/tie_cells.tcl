@@ -11,42 +11,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Value of a tie cell's output from its Liberty function, or "" for any other cell
-proc tie_value {master} {
-    set name [$master getName]
-    if {[info exists ::tie_values($name)]} {
-        return $::tie_values($name)
-    }
-    set value ""
-    set lib_cell [get_lib_cells -quiet */$name]
-    if {[llength $lib_cell] == 1} {
-        set pins [get_lib_pins -quiet -of_objects [lindex $lib_cell 0]]
-        if {[llength $pins] == 1 && [get_property [lindex $pins 0] direction] eq "output"} {
-            set function [get_property [lindex $pins 0] function]
-            if {$function in {0 1}} {
-                set value $function
-            }
-        }
-    }
-    set ::tie_values($name) $value
-    return $value
-}
-
-# Buffer, inverter, or "" for any other cell
-proc repeater_kind {master} {
-    set lib_cell [get_lib_cells -quiet */[$master getName]]
-    if {[llength $lib_cell] != 1} {
-        return ""
-    }
-    if {[get_property [lindex $lib_cell 0] is_buffer]} {
-        return buffer
-    }
-    if {[get_property [lindex $lib_cell 0] is_inverter]} {
-        return inverter
-    }
-    return ""
-}
-
 # Follow a constant net through buffers and inverters to its loads
 proc collect_loads {net value} {
     if {[llength [$net getBTerms]]} {
@@ -56,8 +20,8 @@ proc collect_loads {net value} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set kind [repeater_kind [$inst getMaster]]
-        if {$kind eq ""} {
+        set kind [cell_kind [$inst getMaster]]
+        if {$kind ni {buffer inverter}} {
             lappend ::constant_loads [list $iterm $value]
             continue
         }
@@ -81,8 +45,8 @@ set constant_nets {}
 set constant_loads {}
 set constant_repeaters {}
 foreach inst [$block getInsts] {
-    set value [tie_value [$inst getMaster]]
-    if {$value eq ""} continue
+    set value [cell_kind [$inst getMaster]]
+    if {$value ni {0 1}} continue
     lappend old_ties $inst
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
