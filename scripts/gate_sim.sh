@@ -21,18 +21,10 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/verilog
 srams=$kit/sg13g2_sram/verilog
 
-# The registers check runs the top's bench, with its own files, from X.
-# BENCH_DIR names the late change's patched benches.
-tb=${BENCH_DIR:-tb}
-bench_files=()
 case $check in
-    scan) name="scan shift"; bench=pur_scan_tb ;;
-    reset) name="reset from X"; bench=pur_reset_tb ;;
-    registers)
-        name="registers from X"; bench=pur_tb
-        bench_files=(+incdir+$tb $tb/pur_model.sv $tb/pur_tb_pkg.sv $tb/pur_axi_monitor.sv)
-        plusargs=(+test=registers +period_ns=6.666 "${plusargs[@]}")
-        ;;
+    scan) name="scan shift"; bench=pur_scan_tb; bench_files=(tb/$bench.sv) ;;
+    reset) name="reset from X"; bench=pur_reset_tb; bench_files=(tb/$bench.sv) ;;
+    registers) name="registers from X" ;;
     *) echo "gate_sim: unknown check '$check' (scan, reset or registers)"; exit 2 ;;
 esac
 # A level of the late change's build has the same module and chains
@@ -44,6 +36,30 @@ esac
 if [ "$check" = registers ] && [ "$module" != pur_top ]; then
     echo "gate_sim: the registers check runs at the top only"
     exit 2
+fi
+
+# The registers check runs the level's own bench, as its design file names
+# it with its files and first clock period, from X
+if [ "$check" = registers ]; then
+    design=designs/$level.json
+    if ! bench_setup=$($python -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+print(bench["top"])
+print("+period_ns=%s" % design["clocks"][0]["period_ns"])
+for folder in bench["inc"]:
+    print("+incdir+" + folder)
+for file in bench["files"]:
+    print(file)
+' "$design"); then
+        echo "gate_sim: can't read the bench of $design"
+        exit 2
+    fi
+    mapfile -t bench_files <<< "$bench_setup"
+    bench=${bench_files[0]}
+    plusargs=(+test=registers "${bench_files[1]}" "${plusargs[@]}")
+    bench_files=("${bench_files[@]:2}")
 fi
 
 finish() {
@@ -108,8 +124,7 @@ fi
     printf '%s\n' "${netlists[@]}"
     echo "+incdir+$out"
     [ -n "$define" ] && echo "$define"
-    [ ${#bench_files[@]} -gt 0 ] && printf '%s\n' "${bench_files[@]}"
-    echo "$tb/$bench.sv"
+    printf '%s\n' "${bench_files[@]}"
 } > "$out/files.f"
 
 # Simulate

@@ -58,7 +58,7 @@ registers-x: $(pur_top_GATESIM_NETLISTS) $(GATESIM_BENCHES)
 	$(call gate_sim,registers,pur_top)
 
 registers-x-eco: $(pur_top_eco_GATESIM_NETLISTS) $(GATESIM_BENCHES) $(ECO_SRC)/applied
-	BENCH_DIR=$(ECO_SRC)/tb $(call gate_sim,registers,pur_top_eco)
+	$(call gate_sim,registers,pur_top_eco)
 
 # Each check on the partition and on its faulty copies
 test-scan-shift: $(pur_group_GATESIM_NETLISTS)
