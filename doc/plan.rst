@@ -115,7 +115,7 @@ wires have moved the tree, the flow reads the constraints again before
 its routed repair, so that the budgets refer to a register at the new
 mean. With the choice made before the balancing, a scan input's hold
 slack of 0.019 ns (under the routed margin of 0.05 ns) read as 0.185 ns
-to the repair, and the late change's repair mended it instead, which
+to the repair in attempt 19 of runs record *Constant inputs*, and the late change's repair mended it instead, which
 changed the frozen top's layout.
 
 The livetime counters enter the top's ``clk`` tree through one buffer at
@@ -489,7 +489,7 @@ the nets leave there.
 
 Without the corridor these nets filled the upright tracks in the 83 um
 beside event buffer 3 (241 nets with routes crossing it, against about
-242 tracks), and global routing overflowed there in most layouts.
+242 tracks, in attempt 17 of runs record *Constant inputs*), and global routing overflowed there in most layouts.
 
 ADC strip
 ~~~~~~~~~
@@ -547,7 +547,8 @@ Synthesis ties every constant input of the top to one tie-high and one
 tie-low cell: 4,086 unused reset inputs of flip-flops, 2 data inputs of
 flip-flops, and 1,584 SRAM pins (BIST, delay and bit-mask pins, and the
 data and enable pins of the event buffers' ports that the design does not
-use), 5,672 loads in all. Placement and repair
+use), 5,672 loads in all, as the tie step counted them in the clean run
+of release 1.3. Placement and repair
 then hang buffers behind those two cells across the die. A constant
 needs no buffer and has no timing, so the top drives its constant inputs
 by these rules:

@@ -51,6 +51,17 @@ antenna-strict`` on the same top layout (working build) found 0 markers,
 deck exit 0 after 1,111 s. The tops' sign-off slack with the flow
 platform's Liberty 0.1.3 was +0.348 / +0.095 ns setup / hold at both.
 
+After the tag, commit 0369d5b runs the top's tie step from the common
+repair stage by a setting, shares one Liberty cell classifier between the
+tie step and ``make constant-nets``, and reads the constraints again
+through one procedure; commit f7e198e takes the register check's bench
+from the design file and shares the gate-level tests' good and faulty
+runs. A rebuild of the working build after them gave the same DEF and GDS
+at every level of both builds (top c7fa8f1b and b91db318, partitions
+d542b5a9, d3055b52, 9ccf456b and 174fa7a9), the ECO top equal to the
+frozen top, and the same counts in the own checks' tests (scan shift 16,
+reset 4, registers 3, constant nets 5, hold cells 3 passed).
+
 Gate-level failure of commit 13670a5
 ------------------------------------
 
