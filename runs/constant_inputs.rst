@@ -273,12 +273,27 @@ Flat timing, clean runs (``make flat-timing``, ``flat-timing-eco``):
      - +2.274 / +0.024
      - +2.154 / +0.077
 
-The flat slow setup lies inside the partition in both releases (release
-1.2's record). The ECO build's fell by 5 ps and the fast-corner setup of
-both builds by about 0.12 ns, while the flat hold at the fast corner rose
-in both builds; their worst paths in release 1.3 were not traced. The
-paths that cross between the levels keep at least +1.176 ns of setup and
-+0.128 ns of hold.
+The flat reports (``build/flat_timing*/func_*.rpt`` of the clean runs)
+name the worst path of each region:
+
+- Frozen build, slow setup: inside partition 1 in both releases
+  (``fast_length_m1_active[2]`` to ``u_fast.fast[17]``, +0.033 ns). The top
+  region's worst moved from +0.277 to +0.047 ns on the spectrum bus path
+  above (``bus_bin[10]`` to bank 2's ``take_data[21]``).
+- ECO build, slow setup: the patched partition's worst stays at +0.052 ns,
+  and the same top path at +0.047 ns now sets the figure, so it fell by
+  5 ps.
+- Fast setup, both builds: ``evt_ready`` into the merge's ``evt_data``
+  registers in both releases (+2.278 to +2.162 ns). Its input budget
+  counts from the top's register mean, which lies 0.138 ns later at the
+  fast corner (0.984 to 1.122 ns) with a wider spread (0.091 to 0.118 ns).
+  The capture registers' own arrivals were not compared.
+- Fast hold, both builds: release 1.2's worst was the ``evt_data[4]``
+  output (+0.045 and +0.024 ns); release 1.3's is ``s_axi_wdata[2]`` into
+  ``u_axi_slave.req_wdata[2]`` (+0.077 ns).
+
+The paths that cross between the levels keep at least +1.176 ns of setup
+and +0.128 ns of hold.
 
 
 Pins
