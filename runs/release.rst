@@ -60,7 +60,10 @@ runs. A rebuild of the working build after them gave the same DEF and GDS
 at every level of both builds (top c7fa8f1b and b91db318, partitions
 d542b5a9, d3055b52, 9ccf456b and 174fa7a9), the ECO top equal to the
 frozen top, and the same counts in the own checks' tests (scan shift 16,
-reset 4, registers 3, constant nets 5, hold cells 3 passed).
+reset 4, registers 3, constant nets 5, hold cells 3 passed). A second
+rehearsal of ``.ci/run`` on a clean clone of commit 747dfea, with an empty
+home and no other run beside it, printed "ci: every step passed" after
+1,178 s.
 
 Gate-level failure of commit 13670a5
 ------------------------------------
