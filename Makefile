@@ -22,6 +22,7 @@ help:
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
 	@echo "make spectrum-crossings [CROSSINGS_DB=FILE] | hold-cells [HOLD_BUILD=FOLDER] | test-hold-cells"
 	@echo "make constant-nets [CONSTANT_BUILD=FOLDER] | test-constant-nets"
+	@echo "make pin-plan | pin-plan-eco | test-pin-plan"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -82,6 +83,16 @@ constant-nets: $(CONSTANT_BUILD)/pur_top/final.odb
 	CONSTANT_OUT=$(BUILD)/constant_nets/$(notdir $(abspath $(CONSTANT_BUILD))).txt $(PNR_RUN) scripts/constant_nets.tcl
 test-constant-nets: $(BUILD)/pur_top/final.odb
 	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/constant_nets_test.sh
+
+# The pins of the routed top of each build against the pin plan
+PIN_PLAN := flow/pur_top/pins.csv
+.PHONY: pin-plan pin-plan-eco test-pin-plan
+pin-plan: $(BUILD)/pur_top/final.def
+	$(PYTHON) scripts/pin_plan.py check --plan $(PIN_PLAN) $<
+pin-plan-eco: $(BUILD)/pur_top_eco/final.def
+	$(PYTHON) scripts/pin_plan.py check --plan $(PIN_PLAN) $<
+test-pin-plan: $(BUILD)/pur_top/final.def
+	PYTHON=$(PYTHON) BUILD=$(BUILD) PIN_PLAN=$(PIN_PLAN) tests/pin_plan_test.sh
 
 include tools/targets.mk
 include scripts/flat_timing.mk

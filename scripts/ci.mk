@@ -25,6 +25,7 @@ ci-checks: ci-flow
 	$(MAKE) pur_top-check-flow
 	$(MAKE) check-floorplan
 	$(MAKE) constant-nets
+	$(MAKE) pin-plan
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
 	$(MAKE) registers-x
@@ -37,6 +38,7 @@ ci-checks: ci-flow
 	$(MAKE) test-targets
 	$(MAKE) test-hold-cells
 	$(MAKE) test-constant-nets
+	$(MAKE) test-pin-plan
 
 # Each level's last netlist against the RTL
 ci-equiv: ci-flow
@@ -50,8 +52,9 @@ ci-early: ci-flow
 
 # The late change: sign-off's function checks on the patched sources, its
 # layout stage at both levels to GDS, both levels' frozen comparisons, the
-# top's layout identity check with its test, and the own checks that need no
-# sign-off report: scan shift, reset and registers from X, and flat timing
+# top's layout identity check with its test, its pins against the plan, and
+# the own checks that need no sign-off report: scan shift, reset and
+# registers from X, and flat timing
 ci-eco: ci-flow
 	$(MAKE) eco-src
 	signoff run signoff/pur_group_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_DIR)/pur_group_eco-function
@@ -61,6 +64,7 @@ ci-eco: ci-flow
 	signoff run signoff/pur_top_eco.toml --only frozen -j $(CI_CORES) --out $(CI_DIR)/pur_top_eco-frozen
 	$(MAKE) eco-top-unchanged
 	$(MAKE) test-eco-top-unchanged
+	$(MAKE) pin-plan-eco
 	$(MAKE) scan-shift-eco
 	$(MAKE) reset-x-eco
 	$(MAKE) registers-x-eco

@@ -3,8 +3,8 @@
 SIGNOFF_CORES ?= 4
 
 # The project's own checks, which the sign-off command does not make
-OWN_CHECKS := flat-timing scan-shift reset-x registers-x constant-nets targets \
-	flat-timing-eco scan-shift-eco reset-x-eco registers-x-eco targets-eco eco-top-unchanged
+OWN_CHECKS := flat-timing scan-shift reset-x registers-x constant-nets pin-plan targets \
+	flat-timing-eco scan-shift-eco reset-x-eco registers-x-eco targets-eco eco-top-unchanged pin-plan-eco
 
 .PHONY: handoff signoff
 handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-handoff

@@ -39,6 +39,7 @@ $(1)_REPAIR_INPUTS ?= flow/common/7_repair.tcl
 $(1)_CTS_SCRIPT ?= 9_cts
 $(1)_CTS_INPUTS ?= flow/common/9_cts.tcl flow/common/sram_clock.tcl
 $(1)_PLACED_PICTURE ?= flow/common/picture.tcl
+$(1)_FLOORPLAN_INPUTS ?=
 $(1)_COMMON := flow/common/init.tcl flow/$(1)/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/1_synth,$$($(1)_RTL) $$($(1)_SDC_FILES) $(SYNTH_SCRIPT) scripts/netlist_summary.py))
@@ -46,7 +47,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/1_synth
 	$$(call synthesis,$(1))
 	$(PYTHON) scripts/netlist_summary.py $$@ $$(addprefix --lef ,$$($(1)_LEFS)) --out $(BUILD)/$(1)/1_synth.summary
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/2_floorplan,$(BUILD)/$(1)/1_synth.v $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/2_floorplan.tcl flow/common/tracks.tcl flow/$(1)/floorplan.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/2_floorplan,$(BUILD)/$(1)/1_synth.v $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/2_floorplan.tcl flow/common/tracks.tcl flow/$(1)/floorplan.tcl $$($(1)_FLOORPLAN_INPUTS)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/2_floorplan
 	$$(call layout_stage,$(1),2_floorplan)
 

@@ -293,8 +293,40 @@ foreach layer_name $channel_layers {
     }
 }
 
-# Put each ADC pin on the west edge level with the partition pin that its register drives
-set placed_adc 0
+# Place every pin where the pin plan puts it
+set plan_channel [open $pin_plan]
+set planned_pins [dict create]
+foreach line [split [read $plan_channel] \n] {
+    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+    lassign [split $line ,] name interface edge layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "floorplan: planned pin $name is no port of $level"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set planned_pins $name [list $edge $x $y]
+}
+close $plan_channel
+foreach bterm [$block getBTerms] {
+    set type [[$bterm getNet] getSigType]
+    if {$type ni {POWER GROUND} && ![dict exists $planned_pins [$bterm getName]]} {
+        error "floorplan: port [$bterm getName] has no place in $pin_plan"
+    }
+}
+puts "floorplan: [dict size $planned_pins] pins placed from $pin_plan"
+
+# Hold the plan to the data flow. A pin outside its interface's stretch of
+# edge fails here, before any cell is placed.
+proc require_pin {name edge low high} {
+    lassign [dict get $::planned_pins $name] planned_edge x y
+    set along [expr {$edge in {west east} ? $y : $x}]
+    if {$planned_edge ne $edge || $along < $low - 1e-6 || $along > $high + 1e-6} {
+        error [format "floorplan: pin %s planned on the %s edge at %.3f um, its interface needs the %s edge from %.3f to %.3f um" \
+            $name $planned_edge $along $edge $low $high]
+    }
+}
+
+# Each ADC pin level with the partition pin that its register drives
+set checked_adc 0
 foreach partition $partitions {
     foreach iterm [$partition getITerms] {
         if {![string match adc_* [[$iterm getMTerm] getName]]} continue
@@ -308,57 +340,54 @@ foreach partition $partitions {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
             foreach bterm [[$input getNet] getBTerms] {
                 if {![string match adc_data* [$bterm getName]]} continue
-                place_pin -pin_name [$bterm getName] -layer $pin_layer_h -location [list 0 $y] -force_to_die_boundary
-                incr placed_adc
+                require_pin [$bterm getName] west $y $y
+                incr checked_adc
             }
         }
     }
 }
-puts "floorplan: $placed_adc ADC pins placed beside their partition pins"
+if {$checked_adc != [llength [lsearch -all [dict keys $planned_pins] adc_data*]]} {
+    error "floorplan: $checked_adc ADC data pins traced to a partition pin, the plan has [llength [lsearch -all [dict keys $planned_pins] adc_data*]]"
+}
 
-# Put adc_valid, which feeds all four partitions, at the middle of the west edge
-set_io_pin_constraint -pin_names [get_ports adc_valid] \
-    -region [format "left:%.2f-%.2f" [expr {$die_height / 2 - 20}] [expr {$die_height / 2 + 20}]]
+# adc_valid, which feeds all four partitions, at the middle of the west edge
+require_pin adc_valid west [expr {$die_height / 2 - 20}] [expr {$die_height / 2 + 20}]
 
-# Put the event port, AXI4-Lite, clocks and resets on the east edge between the stacks
+# The event port south of the middle of the east edge between the stacks,
+# AXI4-Lite north of it, and clocks, resets and test controls between them
 set east_low [expr {$south_stack_top + $sram_halo}]
 set east_high [expr {$north_stack_bottom - $sram_halo}]
 set east_middle [expr {($east_low + $east_high) / 2}]
 set east_span [expr {$east_pins_share * ($east_high - $east_low) / 2}]
-set_io_pin_constraint -pin_names [get_ports {clk aclk rst_n aresetn scan_en test_mode}] \
-    -region [format "right:%.2f-%.2f" [expr {$east_middle - 20}] [expr {$east_middle + 20}]]
-set_io_pin_constraint -pin_names [get_ports {evt_*}] \
-    -region [format "right:%.2f-%.2f" [expr {$east_middle - $east_span}] [expr {$east_middle - 25}]]
-set_io_pin_constraint -pin_names [get_ports {s_axi_*}] \
-    -region [format "right:%.2f-%.2f" [expr {$east_middle + 25}] [expr {$east_middle + $east_span}]]
+foreach name [dict keys $planned_pins] {
+    if {$name in {clk aclk rst_n aresetn scan_en test_mode}} {
+        require_pin $name east [expr {$east_middle - 20}] [expr {$east_middle + 20}]
+    } elseif {[string match evt_* $name]} {
+        require_pin $name east [expr {$east_middle - $east_span}] [expr {$east_middle - 25}]
+    } elseif {[string match s_axi_* $name]} {
+        require_pin $name east [expr {$east_middle + 25}] [expr {$east_middle + $east_span}]
+    }
+}
 
-# Put the scan chains on the north and south edges over the corridor, beside
-# the partitions' scan pins and clear of the event and AXI4-Lite pins. The
-# top's chains run from south to north: the first enters at the south end of
-# the ADC strip and leaves at the north, the others leave where they enter.
+# The scan chains on the north and south edges over the corridor, beside the
+# partitions' scan pins and clear of the event and AXI4-Lite pins. The top's
+# chains run from south to north: the first enters at the south end of the
+# ADC strip and leaves at the north, the others leave where they enter.
 set top_chains [expr {$scan_chains_clk + $scan_chains_aclk}]
-set south_chains {}
-set north_chains {}
+set corridor_west [expr {$column_east + 10}]
+set corridor_east [expr {$die_width - [microns [[[lindex $spectrum_srams 0] getMaster] getWidth]] - 10}]
 for {set chain 0} {$chain < $scan_first_chain + $top_chains} {incr chain} {
     if {$chain == $scan_first_chain} {
-        lappend south_chains "scan_in\[$chain\]"
-        lappend north_chains "scan_out\[$chain\]"
+        require_pin "scan_in\[$chain\]" south $corridor_west $corridor_east
+        require_pin "scan_out\[$chain\]" north $corridor_west $corridor_east
         continue
     }
     if {$chain < $scan_first_chain} {
-        set south [expr {$chain < $scan_first_chain / 2}]
+        set edge [expr {$chain < $scan_first_chain / 2 ? "south" : "north"}]
     } else {
-        set south [expr {$chain < $scan_first_chain + $top_chains / 2}]
+        set edge [expr {$chain < $scan_first_chain + $top_chains / 2 ? "south" : "north"}]
     }
-    if {$south} {
-        lappend south_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-    } else {
-        lappend north_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-    }
+    require_pin "scan_in\[$chain\]" $edge $corridor_west $corridor_east
+    require_pin "scan_out\[$chain\]" $edge $corridor_west $corridor_east
 }
-set corridor_west [expr {$column_east + 10}]
-set corridor_east [expr {$die_width - [microns [[[lindex $spectrum_srams 0] getMaster] getWidth]] - 10}]
-set_io_pin_constraint -pin_names [get_ports $south_chains] -region [format "bottom:%.2f-%.2f" $corridor_west $corridor_east]
-set_io_pin_constraint -pin_names [get_ports $north_chains] -region [format "top:%.2f-%.2f" $corridor_west $corridor_east]
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: every planned pin lies on its interface's stretch of edge"

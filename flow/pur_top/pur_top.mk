@@ -23,6 +23,9 @@ pur_top_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$(pur_top_SRAMS),$(KIT_LIBS)/sg13g2_sram/gds/$(sram).gds) \
 	$(BUILD)/pur_group/final.gds
 
+# Every pin where the pin plan puts it
+pur_top_FLOORPLAN_INPUTS := flow/pur_top/pins.csv
+
 # Redo every stage when the partition's views change, as for the constraints
 pur_top_FLOW_SDC := constraints/pur_top.flow.sdc
 pur_top_SDC_FILES := constraints/pur_top.flow.sdc constraints/pur_top.func.sdc constraints/pur_top.shift.sdc \

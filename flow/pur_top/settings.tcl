@@ -29,7 +29,7 @@ set corridor_registers {u_event_path.g_writer*.u_writer.read_data*}
 # Pins
 set async_inputs {rst_n aresetn}
 set pin_layer_h Metal3
-set pin_layer_v Metal2
+set pin_plan flow/pur_top/pins.csv
 set east_pins_share 0.8
 
 # Routing

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Pin plan check on faulty copies of the routed top's DEF
+
+set -u
+source tests/tally.sh
+build=${BUILD:-build}
+plan=${PIN_PLAN:-flow/pur_top/pins.csv}
+python=${PYTHON:-python3}
+good=$build/pur_top/final.def
+out=$build/tests/pin_plan
+rm -rf "$out"
+mkdir -p "$out"
+
+if [ ! -s "$good" ]; then
+    refuse "pin plan test: no routed top in $good"
+fi
+
+# Run the check on a DEF and a plan, and keep its report
+check() {
+    local name=$1 def=$2 use_plan=${3:-$plan}
+    $python scripts/pin_plan.py check --plan "$use_plan" "$def" > "$out/$name.log" 2>&1
+}
+
+# A case passes when the check fails with the expected words in its report
+expect_fail() {
+    local name=$1 expected=$2
+    shift 2
+    if check "$name" "$@"; then
+        fail "$name: passed"
+    elif grep -qF -- "$expected" "$out/$name.log"; then
+        pass "$name"
+    else
+        fail "$name: expected '$expected', see $out/$name.log"
+    fi
+}
+
+echo "pin plan test: the routed top must pass"
+if check good "$good"; then
+    pass "routed top"
+else
+    fail "routed top, see $out/good.log"
+fi
+
+echo "pin plan test: each faulty copy must fail"
+
+# Move evt_valid one track north
+$python - "$good" "$out/moved.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"(    - evt_valid \+ NET .*?\+ (?:PLACED|FIXED) \( \d+ )(\d+)( \) N)", text, re.S)
+if not entry:
+    sys.exit("no evt_valid pin")
+moved = text[:entry.start(2)] + str(int(entry.group(2)) + 840) + text[entry.end(2):]
+open(sys.argv[2], "w").write(moved)
+EOF
+expect_fail moved "evt_valid is at" "$out/moved.def"
+
+# Put scan_en on Metal4
+$python - "$good" "$out/layer.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"    - scan_en \+ NET .*?\+ LAYER (Metal3)", text, re.S)
+if not entry:
+    sys.exit("no scan_en pin on Metal3")
+open(sys.argv[2], "w").write(text[:entry.start(1)] + "Metal4" + text[entry.end(1):])
+EOF
+expect_fail layer "scan_en is on the east edge in Metal4" "$out/layer.def"
+
+# Drop the pin of adc_data[0]
+$python - "$good" "$out/missing.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+entry = re.search(r"    - adc_data\[0\] \+ NET .*?;\n", text, re.S)
+count = re.search(r"^PINS (\d+) ;", text, re.M)
+if not entry or not count:
+    sys.exit("no adc_data[0] pin")
+text = text[:entry.start()] + text[entry.end():]
+text = text.replace(count.group(0), f"PINS {int(count.group(1)) - 1} ;", 1)
+open(sys.argv[2], "w").write(text)
+EOF
+expect_fail missing "adc_data[0] is planned but not in the layout" "$out/missing.def"
+
+# A plan row that names no interface of the pin
+sed 's/^clk,clock_reset,/clk,axi,/' "$plan" > "$out/wrong_interface.csv"
+expect_fail wrong_interface "pin clk is planned under axi" "$good" "$out/wrong_interface.csv"
+
+# A DEF that is not there
+expect_fail absent "can't read $out/absent.def" "$out/absent.def"
+
+rm -f "$out"/*.def
+tally
