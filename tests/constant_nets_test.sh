@@ -30,7 +30,7 @@ else
 fi
 
 echo "constant nets test: each faulty copy must fail"
-for fault in buffer fanout crossing; do
+for fault in buffer fanout crossing wire area unrouted; do
     expected=$(grep "^$fault " tests/cases/constant_nets_bad/expected.txt | cut -d' ' -f2-)
     if ! LEVEL=pur_top BUILD_DIR=$build/pur_top GOOD_LAYOUT=$build/pur_top/final.odb FAULT=$fault \
         BAD_LAYOUT=$out/$fault.odb $PNR_RUN tests/cases/constant_nets_bad/edit.tcl > "$out/edit_$fault.log" 2>&1; then

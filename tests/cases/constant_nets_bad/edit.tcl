@@ -22,6 +22,32 @@ lassign $full first second
 $first setDoNotTouch 0
 $second setDoNotTouch 0
 
+proc tie_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+}
+
+# Tie net in the strip level with a partition, the one of fewest loads
+proc strip_net {y_min y_max} {
+    set column_west [[[[ord::get_db_block] findInst u_group0] getBBox] xMin]
+    set found ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match tie_*_net [$net getName]]} continue
+        lassign [[tie_of $net] getLocation] x y
+        if {$x >= $column_west || $y < $y_min || $y > $y_max} continue
+        if {$found eq "" || [llength [$net getITerms]] < [llength [$found getITerms]]} {
+            set found $net
+        }
+    }
+    if {$found eq ""} {
+        error "edit: no tie net in the strip between y $y_min and $y_max"
+    }
+    return $found
+}
+
 switch $fault {
     buffer {
         # Put a buffer between a tie cell and one of its loads
@@ -57,6 +83,59 @@ switch $fault {
         }
         $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         puts "edit: [$tie getName] moved into u_group1"
+    }
+    wire {
+        # Run a Metal3 segment of a strip tie net over u_group1, its pins left in place
+        set partition [[$block findInst u_group1] getBBox]
+        set net [strip_net [$partition yMin] [$partition yMax]]
+        set wire [$net getWire]
+        set layer [[$db getTech] findLayer Metal3]
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        set found 0
+        while {!$found && [$shapes next $shape]} {
+            set found [expr {![$shape isVia] && [$shape getTechLayer] eq $layer}]
+        }
+        if {!$found} {
+            error "edit: [$net getName] has no Metal3 segment"
+        }
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set encoder [odb::dbWireEncoder]
+        $encoder append $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [$shape xMin] $y
+        $encoder addPoint [expr {[$partition xMin] + 20 * $dbu}] $y
+        $encoder end
+        puts "edit: Metal3 segment of [$net getName] run over u_group1 at y [expr {$y / double($dbu)}] um"
+    }
+    area {
+        # Move the east load nearest the die's south-west corner onto a strip tie net beside u_group0
+        set partition [[$block findInst u_group0] getBBox]
+        set net [strip_net [$partition yMin] [$partition yMax]]
+        set load ""
+        foreach east_net [$block getNets] {
+            if {![string match tie_*_net [$east_net getName]]} continue
+            if {[lindex [[tie_of $east_net] getLocation] 0] < [$partition xMax]} continue
+            foreach iterm [$east_net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                if {$load eq "" || $x + $y < $nearest} {
+                    set load $iterm
+                    set nearest [expr {$x + $y}]
+                }
+            }
+        }
+        [$load getNet] setDoNotTouch 0
+        $net setDoNotTouch 0
+        puts "edit: [[$load getInst] getName] moved from [[$load getNet] getName] onto [$net getName]"
+        $load disconnect
+        $load connect $net
+    }
+    unrouted {
+        # Take the routed wire off a tie net
+        odb::dbWire_destroy [$first getWire]
+        puts "edit: wire of [$first getName] removed"
     }
     default {
         error "edit: unknown fault $fault"
