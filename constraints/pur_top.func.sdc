@@ -24,6 +24,12 @@ set_load 0.020 [get_ports evt_*]
 set_load 0.020 [get_ports s_axi_*]
 set_load 0.020 [get_ports scan_*]
 
+# Data transitions
+# A stage that drives a slower transition reads 4 to 10% slower on the
+# flow's extraction than on the sign-off's, over 0.03 ns, so the two would
+# disagree on which paths bind.
+set_max_transition 0.6 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # ADC bank
