@@ -44,6 +44,7 @@ set port_buffers 0
 set async_inputs {}
 set hold_margin 0.0
 set leaf_margin {}
+set clock_targets {}
 set sram_hold_cell {}
 set balanced_clocks {}
 set limit_repair_rounds 3

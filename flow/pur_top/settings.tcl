@@ -106,6 +106,13 @@ set port_clock_delay_cells_max 12
 set block_clock_delay_cells {sg13g2_buf_4 sg13g2_buf_8}
 set block_clock_delay_cells_max 6
 set leaf_margin 0.08
+# Clock arrival targets against the registers' mean at the slow corner. The
+# ADC strip sits between the ADC inputs' hold, which wants it early, and the
+# partitions' ADC inputs, which want it late. At this target it comes about
+# 0.03 ns early at the fast corner, where both are tightest.
+set clock_targets {
+    u_adc_input* -0.15
+}
 set leaf_delay_cell sg13g2_dlygate4sd1_1
 set leaf_delay_rounds 4
 
