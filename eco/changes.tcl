@@ -121,7 +121,7 @@ proc repair_rounds {rounds} {
         global_route -start_incremental
         repair_design -cap_margin 20 -slew_margin 10
         repair_timing -setup -setup_margin [dict get $::routed_margins setup]
-        repair_timing -hold -hold_margin [dict get $::routed_margins hold]
+        repair_hold [dict get $::routed_margins hold]
         place_changed_cells
         unroute_changed_cells
         global_route -end_incremental

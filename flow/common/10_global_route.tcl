@@ -16,7 +16,7 @@ repair_antennas $antenna_cell -ratio_margin 30
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_margin ne ""} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 }
 detailed_placement
 global_route -start_incremental

@@ -46,7 +46,10 @@ if {$sram_hold_cell ne ""} {
     source flow/common/sram_hold.tcl
     pad_sram_inputs [dict get $routed_margins hold] $sram_hold_cell $sram_hold_rounds 0
 }
-repair_timing -hold -hold_margin [dict get $routed_margins hold]
+if {$block_hold_margin ne ""} {
+    pad_block_inputs $block_hold_margin $sram_hold_cell $sram_hold_rounds 0
+}
+repair_hold [dict get $routed_margins hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/11_congestion.rpt
 detailed_route -output_drc $build_dir/reports/11_drc.rpt

@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 if {$hold_margin ne ""} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose

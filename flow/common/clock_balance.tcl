@@ -2,26 +2,8 @@
 
 source flow/common/sram_clock.tcl
 
-# Arrival target of a leaf net's registers against the registers' mean: the
-# offset of the first pattern of clock_targets that names every register on
-# the net, or 0
-proc leaf_target {names} {
-    foreach {pattern offset} $::clock_targets {
-        set all 1
-        foreach name $names {
-            if {![string match $pattern $name]} {
-                set all 0
-                break
-            }
-        }
-        if {$all} { return $offset }
-    }
-    return 0.0
-}
-
 # Leaf nets of a clock: nets that drive register clock pins alone, each with
-# the mean arrival at its registers, the tree buffer that drives it and the
-# registers' arrival target against the mean
+# the mean arrival at its registers and the tree buffer that drives it
 proc register_leaf_nets {} {
     set flops [dict create]
     foreach inst [all_flops] { dict set flops $inst 1 }
@@ -30,7 +12,6 @@ proc register_leaf_nets {} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
         set times {}
-        set names {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} {
@@ -42,39 +23,34 @@ proc register_leaf_nets {} {
                 break
             }
             set time [rise_arrival [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$time ne ""} {
-                lappend times $time
-                lappend names [$inst getName]
-            }
+            if {$time ne ""} { lappend times $time }
         }
         if {$driver eq "" || ![llength $times]} continue
         if {![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} continue
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend nets [list $net $driver $mean [leaf_target $names]]
+        lappend nets [list $net $driver $mean]
     }
     return $nets
 }
 
 # Put a delay cell ahead of the buffer of every leaf net whose registers see
-# the clock more than a margin before their target, so that the buffer keeps
-# driving the registers' pins, and repeat while nets stay early. The target is
-# the mean, or the mean less the advance that clock_targets gives the
-# registers. On routed wires the extracted parasitics stay, and the short new
-# nets go without.
+# the clock more than a margin before the mean, so that the buffer keeps
+# driving the registers' pins, and repeat while nets stay early. On routed
+# wires the extracted parasitics stay, and the short new nets go without.
 proc delay_early_leaves {clock margin cell rounds {estimate 1}} {
     set count 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set mean [mean_clock_arrival $clock slow]
         set early {}
         foreach entry [register_leaf_nets] {
-            lassign $entry net driver time offset
-            if {$mean + $offset - $time > $margin} { lappend early $entry }
+            lassign $entry net driver time
+            if {$mean - $time > $margin} { lappend early $entry }
         }
         puts [format "clock balance: round %d, %d leaf nets more than %.2f ns before the mean of %.3f ns" \
             $round [llength $early] $margin $mean]
         if {![llength $early]} break
         foreach entry $early {
-            lassign $entry net driver time offset
+            lassign $entry net driver time
             lassign [$driver getLocation] x y
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             incr count
@@ -289,66 +265,4 @@ proc delay_clock_port {clock margin cells most {estimate 1}} {
     }
     puts [format "clock balance: %s arrives %.3f ns before clk behind %d delay cells" $clock $gap $count]
     return $count
-}
-
-# Hang the buffer of every leaf net whose registers see the clock more than a
-# margin after their target on an earlier net of the tree. Of the nearest
-# nets whose arrival would bring the registers to the target, the one that
-# comes closest without breaking a fanout, slew or load limit is kept. Only
-# leaves that clock_targets advances are moved.
-proc advance_late_leaves {clock margin} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set root [[$block findBTerm $clock] getNet]
-    set moved 0
-    set mean [mean_clock_arrival $clock slow]
-    foreach entry [register_leaf_nets] {
-        lassign $entry leaf driver time offset
-        set target [expr {$mean + $offset}]
-        if {$offset >= 0.0 || $time - $target <= $margin} continue
-        set input [$driver findITerm A]
-        set parent [$input getNet]
-        set parent_time [rise_arrival [$driver getName]/A]
-        lassign [center [$driver getBBox]] x y
-
-        # Rank the tree's nets by the arrival that they would give and their distance
-        set ranked {}
-        foreach candidate [tree_nets [list $root]] {
-            lassign $candidate net net_driver
-            if {$net eq $leaf || $net eq $parent} continue
-            set net_time [rise_arrival $net_driver]
-            if {$net_time eq ""} continue
-            set predicted [expr {$time - $parent_time + $net_time}]
-            lassign [center [[$block findInst [lindex [split $net_driver /] 0]] getBBox]] driver_x driver_y
-            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-            lappend ranked [list [expr {abs($predicted - $target) + $distance * 0.0002}] $net]
-        }
-        set best [list [expr {abs($time - $target)}] $parent]
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
-            set net [lindex $candidate 1]
-            $input disconnect
-            $input connect $net
-            estimate_parasitics -placement
-            set registers [lmap iterm [$leaf getITerms] {
-                expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
-            }]
-            set arrivals [lmap pin $registers { rise_arrival $pin }]
-            with_output_to_variable limits {
-                report_check_types -max_fanout -max_slew -max_capacitance -violators -net [$net getName]
-            }
-            if {"" in $arrivals || [string match *VIOLATED* $limits]} continue
-            set miss [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target)}]
-            if {$miss < [lindex $best 0]} {
-                set best [list $miss $net]
-            }
-        }
-        $input disconnect
-        $input connect [lindex $best 1]
-        if {[lindex $best 1] ne $parent} {
-            incr moved
-        }
-    }
-    estimate_parasitics -placement
-    puts "clock balance: $moved leaf buffers of advanced registers hung on earlier nets of $clock"
-    return $moved
 }

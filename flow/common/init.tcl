@@ -44,7 +44,10 @@ set port_buffers 0
 set async_inputs {}
 set hold_margin 0.0
 set leaf_margin {}
-set clock_targets {}
+set flow_max_transition {}
+set hold_pad_met_ends 1
+set block_hold_margin {}
+set hold_repair_options {}
 set sram_hold_cell {}
 set balanced_clocks {}
 set limit_repair_rounds 3
@@ -110,6 +113,9 @@ proc set_wire_values {} {
 proc read_constraints {{file ""}} {
     if {$file eq ""} { set file $::env(FLOW_SDC) }
     read_sdc $file
+    if {$::flow_max_transition ne ""} {
+        set_max_transition $::flow_max_transition [current_design]
+    }
     hook after_sdc
 }
 
@@ -204,6 +210,13 @@ proc report_stage {name} {
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_design_area
+}
+
+# Repair hold to a margin. The router's own options for it, if any, come
+# from the hook hold_repair.
+proc repair_hold {margin} {
+    hook hold_repair
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 }
 
 proc all_flops {} {

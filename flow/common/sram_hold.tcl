@@ -49,3 +49,42 @@ proc pad_sram_inputs {margin cell rounds {estimate 1}} {
     }
     puts "sram hold: $count delay cells beside the SRAM inputs, [llength [sram_hold_pins $margin]] inputs left under $margin ns"
 }
+
+# Put a delay cell in front of each input pin of a partition whose hold
+# slack lies under a margin, beside the pin, and repeat while inputs stay
+# under it. A late change inside a partition moves its inputs' hold
+# constraints, and this margin keeps the top unchanged through it.
+proc pad_block_inputs {margin cell rounds {estimate 1}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ni $::blocks} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+                if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+                lappend pins $iterm
+            }
+        }
+        puts [format "block hold: round %d, %d partition inputs under %.3f ns" $round [llength $pins] $margin]
+        if {![llength $pins]} break
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [list $name] -location [list $x $y] \
+                -buffer_name block_hold -net_name block_hold]
+            incr count
+        }
+        detailed_placement
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+    }
+    puts "block hold: $count delay cells beside the partition inputs"
+}

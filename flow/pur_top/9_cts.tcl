@@ -65,13 +65,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 feed_sram_clocks $early_pins $sram_clock_advance $sram_clock_buffer
 
-# Bring the registers that clock_targets advances to their targets. Delay
-# aclk to the mean register arrival of clk, and each partition to the top's
-# registers. The two clocks are synchronous and every path between them is
-# a single clk cycle, but the aclk tree is far smaller, so it comes out
+# Delay aclk to the mean register arrival of clk, and each partition to the
+# top's registers. The two clocks are synchronous and every path between them
+# is a single clk cycle, but the aclk tree is far smaller, so it comes out
 # earlier by most of the clk latency.
 source flow/common/clock_balance.tcl
-advance_late_leaves clk $leaf_margin
 foreach clock $balanced_clocks {
     delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max
 }

@@ -56,6 +56,10 @@ set tie_fanout 8
 set tie_span 40.0
 set repair_steps {flow/pur_top/tie_cells.tcl}
 
+# Repair transitions to 0.55 ns against the constraints' 0.6 ns, since the
+# sign-off's extraction read a routed net 5% slower than the flow's
+set flow_max_transition 0.55
+
 # Placement, with a buffer on every port that switches
 set place_density 0.70
 set place_seed 1
@@ -106,19 +110,15 @@ set port_clock_delay_cells_max 12
 set block_clock_delay_cells {sg13g2_buf_4 sg13g2_buf_8}
 set block_clock_delay_cells_max 6
 set leaf_margin 0.08
-# Clock arrival targets against the registers' mean at the slow corner. The
-# ADC strip sits between the ADC inputs' hold, which wants it early, and the
-# partitions' ADC inputs, which want it late. At this target it comes about
-# 0.03 ns early at the fast corner, where both are tightest.
-set clock_targets {
-    u_adc_input* -0.15
-}
 set leaf_delay_cell sg13g2_dlygate4sd1_1
 set leaf_delay_rounds 4
 
 # Pad the SRAM inputs beside their pins before the general hold repair
 set sram_hold_cell sg13g2_dlygate4sd1_1
 set sram_hold_rounds 3
+# Keep 0.10 ns of hold at the partitions' inputs: the late change moved the
+# hold constraint of a partition's ADC input by 0.03 ns
+set block_hold_margin 0.10
 
 # Global routing capacity cut by layer. TopMetal1 keeps all of its two or
 # three tracks a gcell, since a cut rounds one of two away, and over the SRAMs
@@ -133,3 +133,7 @@ set blocks {pur_group}
 # Routed timing with the capacitance of maximum and minimum RC, and its repair
 set rc_scale {slow 1.12 fast 0.88}
 set routed_margins {setup 0.03 hold 0.05}
+# Pad only the ends that miss the hold margin. Padding the others too put
+# about 1,100 hold cells before ends that already held 0.05 ns or more on
+# the routed wires.
+set hold_pad_met_ends 0
