@@ -114,10 +114,11 @@ proc place_changed_cells {} {
 }
 
 # Repair on the extracted wires and route what changed, a round at a time,
-# until setup and hold meet their margins
-proc repair_rounds {rounds} {
+# until setup and hold meet their margins, or the floors given in their place
+proc repair_rounds {rounds {floors {}}} {
+    if {$floors eq ""} { set floors $::routed_margins }
     for {set round 1} {$round <= $rounds} {incr round} {
-        if {[worst_slack -max] >= [dict get $::routed_margins setup] && [worst_slack -min] >= [dict get $::routed_margins hold]} break
+        if {[worst_slack -max] >= [dict get $floors setup] && [worst_slack -min] >= [dict get $floors hold]} break
         global_route -start_incremental
         repair_design -cap_margin 20 -slew_margin 10
         repair_timing -setup -setup_margin [dict get $::routed_margins setup]

@@ -48,7 +48,29 @@ if {$touched > 0} {
     extract_corners eco_routed
 }
 slacks balanced
-repair_rounds $eco_repair_rounds
+
+# Repair what the change leaves under the margins, or under the frozen top's
+# own final slack where that already lies below a margin. The frozen top's
+# reroute leaves a few ends just under the hold margin, and mending them
+# here would change the top for nothing that the change did.
+set frozen_report [file dirname $::env(ECO_FROZEN)]/reports/12_final_slack.rpt
+set channel [open $frozen_report]
+set floors $routed_margins
+set corners_read 0
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\S+ setup (\S+) hold (\S+)$} $line -> setup hold]} {
+        incr corners_read
+        dict set floors setup [expr {min([dict get $floors setup], $setup)}]
+        dict set floors hold [expr {min([dict get $floors hold], $hold)}]
+    }
+}
+close $channel
+if {$corners_read != [llength $late_corners]} {
+    error "eco: $frozen_report gives $corners_read corners, expected [llength $late_corners]"
+}
+figure repair_floor_setup [dict get $floors setup]
+figure repair_floor_hold [dict get $floors hold]
+repair_rounds $eco_repair_rounds $floors
 repair_eco_antennas
 
 # Fill, save, and count what moved

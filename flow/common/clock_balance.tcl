@@ -266,3 +266,84 @@ proc delay_clock_port {clock margin cells most {estimate 1}} {
     puts [format "clock balance: %s arrives %.3f ns before clk behind %d delay cells" $clock $gap $count]
     return $count
 }
+
+# Feed the clock pin of each partition whose registers would see clk more
+# than a margin after the top's registers from a buffer beside the pin, on
+# the earlier tree net that brings them nearest the mean without breaking a
+# fanout, slew or load limit. The delay cells of balance_blocks only make a
+# partition later, and the tree can feed one late.
+proc advance_late_blocks {margin buffer_master} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [[$block findBTerm clk] getNet]
+    set count 0
+    foreach entry [block_arrivals slow] {
+        lassign $entry inst arrival
+        set name [$inst getName]
+        set mean [mean_clock_arrival clk slow]
+        set gap [expr {$mean - $arrival}]
+        if {$gap >= -$margin} continue
+        set pin [$inst findITerm clk]
+        set old_net [$pin getNet]
+        set pin_time [corner_clock_arrival $name/clk slow]
+        lassign [center [$pin getBBox]] x y
+
+        # Put a buffer beside the pin, and try the nearest tree nets by the
+        # arrival that they would give
+        set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] ${name}_clock_feed]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_clock_fed]
+        $net setSigType CLOCK
+        $pin disconnect
+        $pin connect $net
+        [$buffer findITerm X] connect $net
+        set input [$buffer findITerm A]
+        set ranked {}
+        foreach candidate [tree_nets [list $root]] {
+            lassign $candidate tree_net driver
+            if {$tree_net eq $old_net || $tree_net eq $net} continue
+            set time [rise_arrival $driver]
+            if {$time eq ""} continue
+            lassign [center [[$block findInst [lindex [split $driver /] 0]] getBBox]] driver_x driver_y
+            set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+            set predicted [expr {$arrival - $pin_time + $time + 0.15}]
+            lappend ranked [list [expr {abs($predicted - $mean) + $distance * 0.0002}] $tree_net]
+        }
+        set best [list [expr {abs($gap)}] $old_net]
+        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+            set tree_net [lindex $candidate 1]
+            $input connect $tree_net
+            estimate_parasitics -placement
+            with_output_to_variable limits {
+                report_check_types -max_fanout -max_slew -max_capacitance -violators -net [$tree_net getName]
+            }
+            set miss [expr {abs($mean - [block_arrival $inst])}]
+            $input disconnect
+            if {[string match *VIOLATED* $limits]} continue
+            if {$miss < [lindex $best 0]} {
+                set best [list $miss $tree_net]
+            }
+        }
+        if {[lindex $best 1] eq $old_net} {
+            $pin disconnect
+            $pin connect $old_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts [format "clock balance: %s registers %.3f ns after the top's mean, no earlier tree net brings them nearer" $name [expr {-$gap}]]
+            continue
+        }
+        $input connect [lindex $best 1]
+        set_dont_touch [get_cells [$buffer getName]]
+        incr count
+        estimate_parasitics -placement
+        puts [format "clock balance: %s registers %.3f ns after the top's mean, fed from %s, now %.3f ns" \
+            $name [expr {-$gap}] [[lindex $best 1] getName] [expr {[block_arrival $inst] - $mean}]]
+    }
+    if {$count} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    return $count
+}

@@ -91,7 +91,7 @@ $(BUILD)/$(1)/11_detail_route.odb: $(BUILD)/$(1)/stamps/11_detail_route
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/12_final,$(BUILD)/$(1)/11_detail_route.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/12_final.tcl))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/12_final
 	$$(call layout_stage,$(1),12_final)
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/12_final_slack.rpt: $(BUILD)/$(1)/final.odb
 
 # GDS of the final layout, with the cells' and macros' own layouts (LEVEL_GDS_CELLS)
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/gds,$(BUILD)/$(1)/final.def $$($(1)_SYNTH_LEFS) $$($(1)_GDS_CELLS) flow/common/stream_gds.py))

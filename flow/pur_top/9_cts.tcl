@@ -65,11 +65,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 feed_sram_clocks $early_pins $sram_clock_advance $sram_clock_buffer
 
-# Delay aclk to the mean register arrival of clk, and each partition to the
-# top's registers. The two clocks are synchronous and every path between them
+# Feed a partition that the tree clocks late from an earlier net. Delay aclk
+# to the mean register arrival of clk, and each partition to the top's
+# registers. The two clocks are synchronous and every path between them
 # is a single clk cycle, but the aclk tree is far smaller, so it comes out
 # earlier by most of the clk latency.
 source flow/common/clock_balance.tcl
+advance_late_blocks $clock_delay_margin $block_clock_feed_cell
 foreach clock $balanced_clocks {
     delay_clock_port $clock $clock_delay_margin $port_clock_delay_cells $port_clock_delay_cells_max
 }

@@ -105,6 +105,9 @@ set sram_clock_buffer sg13g2_buf_4
 # margin, at the tree and again on the routed wires
 set balanced_clocks {aclk}
 set clock_delay_margin 0.05
+# A partition that the tree clocks late is fed through this buffer, which
+# drives the long wire from an earlier tree net
+set block_clock_feed_cell sg13g2_buf_16
 set port_clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set port_clock_delay_cells_max 12
 set block_clock_delay_cells {sg13g2_buf_4 sg13g2_buf_8}
@@ -132,7 +135,9 @@ set blocks {pur_group}
 
 # Routed timing with the capacitance of maximum and minimum RC, and its repair
 set rc_scale {slow 1.12 fast 0.88}
-set routed_margins {setup 0.03 hold 0.05}
+# The sign-off's extraction read the fast corner's hold about 0.04 ns
+# lower than the flow's, so hold is repaired to 0.08 ns
+set routed_margins {setup 0.03 hold 0.08}
 # Pad only the ends that miss the hold margin. Padding the others too put
 # about 1,100 hold cells before ends that already held 0.05 ns or more on
 # the routed wires.
