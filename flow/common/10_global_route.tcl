@@ -19,8 +19,11 @@ if {$hold_margin ne ""} {
     repair_hold $hold_margin
 }
 detailed_placement
+
+# Route the repairs again, with a congestion report of its own, so that the
+# first one stays that of the global route
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/10_congestion_repaired.rpt
 global_connect
 
 estimate_parasitics -global_routing
