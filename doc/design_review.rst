@@ -565,3 +565,108 @@ RTL; the late change leaves the top the same to the byte; and the corridor
 counts and geometry follow the plan. The reviewer suspected, without a
 failing case, that ``make constant-nets`` judges the partition and channel
 rule by the pins' bounding box rather than the routed wire.
+
+Pins, clocks and transitions review
+-----------------------------------
+
+Release 1.4's changes at the top, the pin plan, the clock arrival
+targets and hold cells, the transition limit and the constant nets'
+areas (plan, *Pins*, *Clock arrival targets and hold cells*, *Transition
+limit* and *Constant inputs*), were reviewed by reading the requirements
+and the changed plan, with no part in the change. The reviewer also read
+the pin plan, the flow scripts and settings, the constraints and the
+Liberty, and queried release 1.3's routed top and partition LEF,
+read-only. The reviewed plan still aimed the ADC strip at 0.15 ns before
+the mean at the slow corner. No layout, sign-off or simulation was run in
+the review. The rows give the fix that followed and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S22-1
+     - A target set at the slow corner does not decide the side of the
+       mean on which the strip lands at the fast corner. The balancing
+       adds whole delay cells (0.18 to 0.21 ns slow, 0.08 to 0.09 ns
+       fast), so a leaf can land anywhere from 0.23 ns before the mean to
+       0.02 ns after it at the slow corner, and release 1.3's strip, at
+       -0.104 ns slow, would not have moved at all.
+     - high
+     - The strip keeps the mean as its target. The plan works the strip
+       through both corners and shows why no target inside the bounds
+       puts it before the mean at the fast corner.
+     - plan, *Clock arrival targets and hold cells*; runs record *Hold
+       cells and transitions*
+   * - S22-2
+     - The target broke the plan's own bound of 0.2 ns on the strip's
+       mean, which ``make targets`` holds: the strip stood 0.220, 0.234
+       and 0.215 ns before the mean at the slow corner over three
+       placements.
+     - high
+     - As S22-1: no target, so the strip stays within the bound.
+     - ``make targets`` on the release build
+   * - S22-3
+     - The table of planned hold cells contradicted the text and the
+       runs: 0 planned at the partition ports against 140 to 290
+       measured, 0 for the livetime counters against 23 to 267, mostly
+       on scan inputs, and 217 and 86 cells counted before the column's
+       registers whose D inputs held 0.17 ns.
+     - medium
+     - The cause was found in the routed hold repair, which also padded
+       ends that met the margin. It now pads only ends that miss it, to
+       0.08 ns, and the partition inputs to 0.10 ns for the late change.
+       The plan's table gives each class's cause and planned count, and
+       the runs record the measured ones over three seeds.
+     - ``make hold-cells`` on the release build and on two other placer
+       seeds (runs record *Hold cells and transitions*)
+   * - S22-4
+     - The plan said a stage held to 0.6 ns opens at most about
+       0.04 ns between the two extractions, but its own ``sg13g2_buf_2``
+       row opened 0.053 ns at 0.623 ns, and the gaps add along a path.
+       The partition's open item had no row in ``signoff/pending``. The
+       flow's slowest pin stood at 0.600 ns, so the sign-off's extraction
+       could read it over the limit.
+     - low
+     - The plan gives about 0.05 ns a stage. The partition's figure
+       stands in ``signoff/pending``. The sign-off read one net at
+       0.63 ns on the first layout, so the flow repairs to 0.55 ns.
+     - sign-off ``electrical`` on the release layouts
+   * - S22-5
+     - The partitions' scan pins of groups 1 and 2 lie at the south end
+       of their east edges, so 16 scan nets run 530 to 712 um along the
+       corridor's west side to the top's pins. Chain 21 starts at a
+       register placed in the ADC strip, so a second chain goes round a
+       column end.
+     - low
+     - Accepted. The partitions' pins and the top's pins are frozen, the
+       scan nets switch only in shift, where the period is 40 ns, and the
+       top routes them clean. One flip-flop on a second chain crosses at
+       the column's end with the strip's clock and scan enable.
+     - top routing and DRC; ``make scan-shift``
+   * - S22-6
+     - The east edge's stretches have almost no slack: ``rst_n`` stands
+       0.075 um inside its window, so moving the SRAM stacks by 0.16 um
+       fails the floorplan.
+     - low
+     - Accepted. The stretches follow the stacks on purpose: a change of
+       the stacks is a change of the floorplan that must revisit the
+       pin plan, and the floorplan's failure asks for that.
+     - the floorplan stage
+
+The reviewer checked these and found that they held: all 224 ADC data
+pins lie level with the partition pins that their registers drive, in
+the mirrored groups too; ``adc_valid`` is 18.48 um from the middle of the
+west edge; the event and AXI4-Lite pins lie between the stacks in their
+stretches; chains 0 to 7 reach groups 0 and 1 at the south edge and 8 to
+15 groups 2 and 3 at the north, chain 16 holds all 228 strip flip-flops
+(785 in all) and the ``aclk`` chain 95; the pin check compares positions
+exactly; the Liberty's table point, the SRAM pins' limit and the clock
+slew are as stated; and the tie step and the constant net check draw the
+same areas. The reviewer could not check the sign-off on release 1.4 or
+its routed layout.

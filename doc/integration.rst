@@ -98,6 +98,13 @@ along their ranges: every event and AXI4-Lite pin, ``adc_valid`` (within
 its 40 um at the middle of the west edge) and 15 scan pins. Take the
 top's LEF of release 1.3 for their places.
 
+From release 1.4 every pin stands where the pin plan
+(``flow/pur_top/pins.csv``) puts it, with its edge, layer, center and
+shape, and no pin placer runs. The plan keeps release 1.3's places, so
+its LEF stays valid. Release 1.4 moves no pin. A later move will be
+listed here with its reason, and each build's routed top is compared with
+the plan (``make pin-plan``, ``make pin-plan-eco``).
+
 Inputs are timed with an ``sg13g2_buf_4`` driver, outputs with the loads
 of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).
 Every budget is a delay outside the block measured from the mean clock

@@ -106,8 +106,12 @@ latency from its clock pin to its registers, and the top delays each
 partition's clock pin until that mean meets its own registers' mean, at
 the tree and again on the routed wires. A delay cell that leaves a
 partition later than the margin of 0.05 ns, and later than it was early,
-is taken out again, at the tree or on the routed wires. ``aclk`` is
-delayed at its port the same way.
+is taken out again, at the tree or on the routed wires. A partition that
+the tree clocks more than 0.05 ns after the top's mean is first fed from
+an earlier net of the tree through an ``sg13g2_buf_16`` beside its clock
+pin, which drives the long wire (group 1 came out 0.11 ns late in the
+first layouts of release 1.4, and the routed wires made it 0.16 ns).
+``aclk`` is delayed at its port the same way.
 
 The port budgets name their reference register when the constraints are
 read: the register whose arrival lies nearest the mean. Once the routed
@@ -117,6 +121,72 @@ mean. With the choice made before the balancing, a scan input's hold
 slack of 0.019 ns (under the routed margin of 0.05 ns) read as 0.185 ns
 to the repair in attempt 19 of runs record *Constant inputs*, and the late change's repair mended it instead, which
 changed the frozen top's layout.
+
+Clock arrival targets and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register group of the top keeps the registers' mean as its clock
+arrival target, at both corners. The two groups whose ports bind hold,
+the ADC strip and the registers beside the column, were worked through
+at both corners against their budgets.
+
+The ADC strip's registers stand between two hold checks. Their inputs
+come from the ADC pins with a minimum input delay of 0 ns from the mean,
+since no hold time of the ADC bank is known, so they want their clock
+early. Their outputs reach the partitions' ADC ports, whose minimum input
+delay of 0.1 ns counts from the mean as well, so they want it late. The
+strip lies near the clock's entry and its tree comes out early, 0.2 ns
+at the fast corner and 0.7 ns at the slow one, and the routed balancing
+delays its leaves to the mean. A delay cell adds about 0.08 ns at the
+fast corner and 0.21 ns at the slow one. To stand 0.03 ns before the mean
+at the fast corner, where the partitions' side still has spare, the strip
+would need about 0.18 ns of delay at the fast corner and so stand about
+0.3 ns before the mean at the slow one. That breaks the 0.2 ns bound on
+the strip's mean (see above), so the strip keeps the mean, and each ADC
+input needs about 0.12 ns of delay at the fast corner. The routed repair
+gives it by sizing the input's port buffer up to a delay cell.
+
+The registers beside the column that capture the partitions' outputs
+(the sum tree's input registers and the configuration read registers)
+take them from the partitions' output registers, with a minimum output
+delay of 0 ns. With the partitions balanced to the mean, their D inputs
+held 0.14 ns or more in release 1.3's layout before the routed repair, so
+the mean serves them too.
+
+The routed repair pads only the ends that miss the hold margin. By
+default the router's hold repair also pads ends that already meet it, and
+in release 1.3 and the first layouts of release 1.4 that put about 1,100
+cells before ends that held the margin on the routed wires, among them
+every cell before an SRAM input and most before the column's registers
+and the scan inputs (runs record *Hold cells and transitions*). The
+margin is 0.08 ns, since the sign-off's extraction read the fast
+corner's hold 0.04 to 0.06 ns lower than the flow's once the padding was
+gone. Every partition input is padded to 0.10 ns first, because the late
+change moves the hold constraints of a partition's ADC inputs by 0.03 ns
+or more, and the late change's top then needs no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of hold cells
+     - Planned
+     - Cause
+   * - ADC inputs
+     - 225, one for each input
+     - the ADC budget's minimum of 0 ns against the strip at the mean
+   * - partition ports
+     - up to 224, to keep 0.10 ns
+     - the partitions' minimum input delay of 0.1 ns, met by the strip at
+       the mean, and the late change's margin
+   * - SRAM inputs
+     - 0
+     - the macros' hold time (0.40 ns on data at the fast corner, 1.03 ns
+       at the slow one), covered by the early SRAM clock where it lands
+       0.5 ns or more before the mean at the fast corner
+   * - livetime counters and others
+     - not planned path by path
+     - scan flip-flops on neighboring branches of the tree, which the
+       stitch by place pairs
 
 The livetime counters enter the top's ``clk`` tree through one buffer at
 the center of their registers and clock gates, which the tree then
@@ -540,6 +610,73 @@ through gaps of 11.34 um, since the channels carry no signal. The
 strip's clock, scan enable and scan chain pass there, and no constant
 net does (see `Constant inputs`_).
 
+Pins
+~~~~
+
+Every pin of the top has a fixed place, which the pin plan
+(``flow/pur_top/pins.csv``) gives as edge, layer, center and shape. The
+floorplan script places each pin from the plan and runs no pin placer.
+The plan groups the pins by interface, and each interface has its
+stretch of edge from the data flow. The floorplan script fails before any
+cell is placed when a planned pin lies outside its stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge and layer
+     - Stretch of edge
+   * - ``adc_data``
+     - 224
+     - west, Metal3
+     - each pin level with the partition pin that its ADC register
+       drives, y from 175.56 to 1,903.44 um
+   * - ``adc_valid``
+     - 1
+     - west, Metal3
+     - within 20 um of the middle of the edge, since it feeds all four
+       partitions
+   * - ``evt_*``
+     - 34
+     - east, Metal3
+     - south of the middle of the east edge between the SRAM stacks, at
+       least 25 um from it, toward the readout serializer
+   * - ``s_axi_*``
+     - 114
+     - east, Metal3
+     - north of that middle, at least 25 um from it
+   * - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``,
+       ``test_mode``
+     - 6
+     - east, Metal3
+     - within 20 um of that middle, between the two ports
+   * - ``scan_in``, ``scan_out``
+     - 58
+     - south and north, Metal2
+     - over the corridor, from 10 um east of the column to 10 um west of
+       the spectrum SRAMs
+
+The ADC pins sit level with the partitions' own ADC pins, so that each
+wire crosses the strip straight, and their order is the partition's pin
+order. The scan pins stand over the corridor beside the partitions'
+scan pins, which are on their east edges, and clear of the event and
+AXI4-Lite pins. The partitions' chains (0 to 15) enter and leave at the
+south edge for groups 0 and 1 and at the north edge for groups 2 and 3.
+The top's ``clk`` chains run from south to north, so the first enters at
+the south edge and leaves at the north, and the others enter and leave
+at one edge, the first half south and the rest north.
+
+Inside its stretch each pin keeps the place that it had in release 1.3,
+because integration holds that release's LEF. Those places came from the
+pin placer, which in release 1.3 still chose them at the floorplan. It
+makes a trial placement of the unplaced cells first, so any change to the
+floorplan's database moves its choice (runs record *Pin plan*). A pin is
+moved only by a change of the plan, and the integration notes list each
+move with its reason. ``make pin-plan`` and ``make pin-plan-eco`` compare
+the name, edge, layer, center and shape of every pin of each build's
+routed top with the plan, and fail on a single difference.
+
 Constant inputs
 ~~~~~~~~~~~~~~~
 
@@ -571,11 +708,15 @@ its loads. The constant nets are then kept from the repairs. The ADC
 strip's loads, which release 1.2 gave one tie cell a group with 57 loads
 behind buffers, get their tie cells by the same rule. ``make
 constant-nets`` counts the tie cells, their loads, their wire and the
-spread of each tie cell's pins on the routed top, and fails on a buffer or
-inverter on a constant net, a tie cell over 8 loads, or a constant net
-over a partition or channel. It reports the tie cells whose pins spread
-over more than 40 um, which legalization can cause, and does not fail on
-them.
+spread of each tie cell's pins on the routed top. It walks every routed
+segment and via of each constant net, and fails on a buffer or inverter
+on a constant net, a tie cell over 8 loads, a constant net without routed
+wire, a wire, tie cell or load over a partition or channel, and a load or
+wire outside the area of its tie cell. The areas are those of the tie
+step: west of the column's middle, split at the channels' middles into
+one strip a group, and east of it the top region. It reports the tie
+cells whose pins spread over more than 40 um, which legalization can
+cause, and does not fail on them.
 
 Power
 -----
@@ -632,6 +773,64 @@ sign-off. The flow platform's older copy, release 0.1.3, reads the
 partition's worst path 0.22 ns faster, so the current release is the one
 that binds, and it is the kit's own. Both must leave setup and hold
 non-negative (runs record *Closure*).
+
+Transition limit
+~~~~~~~~~~~~~~~~
+
+The top's data nets switch within 0.6 ns, which both of its modes set
+with ``set_max_transition``, so that the repairs of the flow work
+against it. The limit follows from the gap between the flow's extraction
+and the sign-off's. The flow times the routed top on its own extraction,
+with the capacitance scaled by 1.12 for maximum RC, and the sign-off
+extracts afresh. On the worst setup path of release 1.3 the flow read
+4 to 10% more delay than the sign-off in each stage that drove a slow
+transition, and almost nothing in the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (release 1.3, ``bus_bin[10]`` to ``take_data[21]``)
+     - Transition, flow
+     - Delay, flow
+     - Delay, sign-off
+   * - ``sg13g2_inv_1`` into 182 fF
+     - 0.922 ns
+     - 0.760 ns
+     - 0.708 ns
+   * - ``sg13g2_buf_2`` into 195 fF
+     - 0.623 ns
+     - 0.603 ns
+     - 0.550 ns
+   * - ``sg13g2_or3_1`` into 174 fF
+     - 1.095 ns
+     - 1.170 ns
+     - 1.128 ns
+   * - ``sg13g2_a22oi_1`` into 124 fF
+     - 1.611 ns
+     - 1.447 ns
+     - 1.362 ns
+   * - the other five stages together
+     - 0.098 to 0.434 ns
+     - 2.003 ns
+     - 1.994 ns
+
+Those four stages carry 0.238 ns of the 0.242 ns by which the flow read
+the data path slower. A load-bound stage takes about 0.9 times its
+output transition, so a stage held to 0.6 ns (9% of the period, and
+under the Liberty's table point at 0.64 ns) opens about 0.05 ns between
+the two readings, and a path only as much for each such stage. The flow
+repairs to 0.55 ns, because the sign-off's extraction read one routed
+net of the first layout at 0.63 ns where the flow's read it at
+0.60 ns. The clock
+tree stays below the limit too: its root nets reach 0.51 ns at the slow
+corner, and its register pins 63 ps at the typical corner, as the
+sign-off measures them. The SRAM pins keep their own, lower limit of
+0.595 ns from their Liberty.
+
+The partition's frozen layout does not meet the limit: on the sign-off's
+extraction at the slow corner 790 of its pins switch slower than 0.6 ns,
+the slowest at 1.63 ns. Its constraints stay without the limit, so that
+its layout stays as it is, and the item stays open.
 
 Partition port budgets
 ----------------------
