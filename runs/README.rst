@@ -431,3 +431,93 @@ diagnosis.
      - 0
      - 259,477 / 1,012,470 / 273,426 / 1,012,470
      - *Release*
+   * - floorplans of v1.2, v1.3 and v1.3 with one change taken back, pins compared
+     - pur_top
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Pin plan*
+   * - pin plan with release 1.3's scripts, rebuilt from the floorplan
+     - pur_top
+     - final
+     - +0.047
+     - 0
+     - +0.077 (fast)
+     - 1
+     - 0
+     - n/a
+     - *Pin plan*
+   * - run 1: ADC strip target -0.30 ns, column registers -0.10 ns
+     - pur_top
+     - final
+     - +0.099
+     - 0
+     - +0.064 (fast)
+     - 5
+     - 0
+     - n/a
+     - *Hold cells and transitions*
+   * - run 2: transition limit of 0.6 ns
+     - pur_top
+     - final
+     - +0.541
+     - 0
+     - +0.077 (fast)
+     - 1
+     - 0
+     - n/a
+     - *Hold cells and transitions*
+   * - run 3: transition limit, ADC strip target -0.15 ns
+     - pur_top
+     - final
+     - +0.697
+     - 0
+     - +0.071 (fast)
+     - 10
+     - 0
+     - n/a
+     - *Hold cells and transitions*
+   * - run 5: only ends under the hold margin padded
+     - pur_top
+     - final
+     - +0.325
+     - 0
+     - +0.049 (fast)
+     - 2
+     - 0
+     - n/a
+     - *Hold cells and transitions*
+   * - run 6 (release 1.4): margin 0.08 ns, partition inputs to 0.10 ns, group 1 fed early, sign-off placement, routing, power, slack
+     - pur_top
+     - GDS, sign-off
+     - +0.171 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 12
+     - 0
+     - 1,035,020
+     - *Hold cells and transitions*
+   * - run 6 with placer seed 2
+     - pur_top
+     - final
+     - +0.775
+     - 0
+     - +0.080 (fast)
+     - 4
+     - 0
+     - n/a
+     - *Hold cells and transitions*
+   * - run 6 with placer seed 3
+     - pur_top
+     - final
+     - +0.434
+     - 0
+     - +0.081 (fast)
+     - 15
+     - 0
+     - n/a
+     - *Hold cells and transitions*
