@@ -1,6 +1,96 @@
 Release
 =======
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9ffaebd, tagged ``v1.4``. It changes the top's
+constraints and layout scripts alone: a pin plan in place of the pin
+placer (runs record *Pin plan*), a transition limit of 0.6 ns, a hold
+repair that pads only the ends that miss its margin of 0.08 ns, the
+partition inputs padded to 0.10 ns, and a partition that the tree clocks
+late fed from an earlier tree net (runs record *Hold cells and
+transitions*). One ``make signoff SIGNOFF_CORES=12`` ran on a fresh clone
+of 9ffaebd beside the locked limits, with an empty ``build/`` and an
+empty home, with ``make antenna-strict`` on the working build beside it
+for its first half. Exit 0 after 1,951 s.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.030 ns, TNS 0.000, hold +0.106 ns, unconstrained 0, ...: pass
+   func fast: setup +2.202 ns, TNS 0.000, hold +0.079 ns, unconstrained 0, ...: pass
+   func slow: setup +0.030 ns, TNS 0.000, hold +0.106 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.195 ns, TNS 0.000, hold +0.079 ns, unconstrained 0, ...: pass   (ECO build)
+   registers from X: pur_top pass
+   registers from X: pur_top_eco pass
+   pin plan: build/pur_top/final.def: 437 pins on their planned edge, layer and position: pass
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, fa829a05155eef42: pass
+   signoff: the command and the own checks ran clean
+
+Every level ran under the release bars, with the four rows of
+``signoff/pending`` in place (``top_global_route``,
+``top_eco_frozen_layout``, ``gatesim_reset_from_start`` and
+``pur_group_transition``). The top's DEF and GDS (SHA-256 fa829a05 and
+9eafd20b) equal the working build's, in which the sign-off figures of
+both tops were recorded. The partitions' DEF and GDS of both builds
+equal release 1.0's (d542b5a9 and d3055b52 frozen, 9ccf456b and 174fa7a9
+ECO). Synthesis gave the top a new netlist (4a7a1c8d), which ``make
+pur_top-equiv`` proved equal to the RTL; its inputs differ from release
+1.3's only by the transition limit in the two SDC files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.3
+     - Release 1.4
+   * - setup / hold, sign-off
+     - +0.296 / +0.077 ns
+     - +0.171 / +0.023 ns
+   * - flat timing, frozen build, slow setup / fast hold
+     - +0.033 / +0.077 ns
+     - +0.030 / +0.079 ns
+   * - flat timing, ECO build
+     - +0.047 / +0.077 ns
+     - +0.030 / +0.079 ns
+   * - power, frozen / ECO build
+     - 186.5 / 189.2 mW
+     - 185.6 / 188.3 mW
+   * - IR drop, top VDD / VSS
+     - 0.343 / 0.370%
+     - 0.344 / 0.421%
+   * - hold cells
+     - 1,472
+     - 480
+   * - cell area, sign-off
+     - 1,012,470 um2
+     - 1,035,020 um2
+
+The figures that fell:
+
+- Setup: the worst path at sign-off is the merge's age comparison
+  (``head_index[1]`` to ``old_enough[1]``, 41 stages, every transition
+  under 0.3 ns). The flow read it at +0.030 ns, above its setup margin,
+  so the repair left it. Release 1.3's worst path, whose size-1 stages
+  drove up to 1.6 ns, is gone with the transition limit. Flat timing
+  reads the flow's extraction and reports the same path.
+- Hold: the repair now pads only to its margin, and the sign-off reads
+  the fast corner 0.056 ns under the flow on the worst end.
+- IR drop: the top's VSS drop peaks at ``clkbuf_leaf_1_clk`` beside the
+  column level with group 1 (2,028, 722 um), where the feed of group 1's
+  clock now stands, a buffer of size 16 beside its pin. The cause was
+  not traced further.
+
+``make antenna-strict`` on the working build's top (the same GDS) found
+0 markers, deck exit 0. The flow platform's Liberty 0.1.3 gave the tops'
+sign-off slack of +0.433 / +0.049 ns setup / hold at both tops (release
+1.3: +0.348 / +0.095 ns).
+
 Release 1.3
 -----------
 
