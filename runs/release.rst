@@ -91,6 +91,21 @@ The figures that fell:
 sign-off slack of +0.433 / +0.049 ns setup / hold at both tops (release
 1.3: +0.348 / +0.095 ns).
 
+The two tool rows were tried again with sign-off 1.6d. The frozen check
+of ``pur_top_eco`` with the frozen top's DEF as its start, keeping
+outline, pins, pin order, placement, ports, netlist and clock tree, gave
+"frozen.start is the final layout itself" again. The gate-level runs
+passed on the release layouts of both tops, and failed on an interim
+layout of release 1.4 (DEF b0237890) in the registers run from the first
+start, as the row describes.
+
+A rehearsal of ``.ci/run`` on a clean clone of the tag ``v1.4``
+(9ffaebd), with an empty home and no other run beside it, printed "ci:
+every step passed" after 1,269 s (21 min 9 s). An earlier rehearsal on
+commit db420b4, which differs from it in documents alone, passed after
+1,192 s with the sign-off's Liberty 0.1.3 slack runs beside it for part
+of the time.
+
 Release 1.3
 -----------
 
