@@ -52,9 +52,9 @@ unless a row says otherwise.
 Cause one: padding of ends that met the margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the final wires of the first release 1.4 layout (transition limit,
-no other change), the endpoints that carried hold cells were timed with
-each cell's delay taken off its endpoint's slack:
+On the final wires of run 4 below (transition limit, flow repair to
+0.55 ns, no clock target), the endpoints that carried hold cells were
+timed with each cell's delay taken off its endpoint's slack:
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +91,11 @@ repair inserted 1,145 cells: 556 before ends that held 0.05 ns or more
 (443 others, 111 SRAM inputs, 2 partition ports), 476 in chains before
 other new cells, 70 before ends under the margin and 43 before ends
 without a hold check of their own, such as output ports. It met the ADC
-inputs' need by sizing their port buffers up to delay cells. The router's hold repair also pads ends
-that already meet the margin unless told not to. With that turned off
-for the top (tools notes, *Hold repair*) the same stage inserted 74
-cells, and every end still met the margin.
+inputs' need by sizing their port buffers up to delay cells. The
+router's hold repair also pads ends that already meet the margin unless
+told not to. With that turned off for the top (tools notes, *Hold
+repair*) the same stage inserted 74 cells (run 5), and the final report
+read the fast corner's hold at +0.049 ns against the margin of 0.05 ns.
 
 Cause two: the ADC strip between two checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
