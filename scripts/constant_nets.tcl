@@ -43,43 +43,26 @@ foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
         [expr {min($x_max_1, $x_max_2)}] $y_bottom]
 }
 
-# Draw the areas as the tie step does. The top region lies east of the
-# column's middle, and west of it the strip beside each partition reaches
-# to the middle of each channel beside it, or to the die's edge. The rows
-# beyond the column's ends are thus split at its middle, and the partition
-# and channel rules keep the column itself out of every area.
-set column_center 0.0
+# Take the areas of the tie step. The top region lies east of the column's
+# middle, and west of it the strip beside each partition reaches to the
+# middle of each channel beside it, or to the die's edge. The rows beyond
+# the column's ends are thus split at its middle, and the partition and
+# channel rules keep the column itself out of every area.
+partition_column
+set area_names [list "east region"]
 foreach partition $partitions {
-    set column_center [expr {$column_center + ([lindex $partition 1] + [lindex $partition 3]) / 2.0}]
-}
-set column_center [expr {$column_center / [llength $partitions]}]
-set die [$block getDieArea]
-set areas [list [list "east region" $column_center [$die yMin] [$die xMax] [$die yMax]]]
-set strip_bottom [$die yMin]
-foreach partition $partitions upper [lrange $partitions 1 end] {
-    lassign $partition name - - - y_max
-    set strip_top [expr {$upper eq "" ? [$die yMax] : ([lindex $upper 2] + $y_max) / 2.0}]
-    lappend areas [list "strip beside $name" [$die xMin] $strip_bottom $column_center $strip_top]
-    set strip_bottom $strip_top
+    lappend area_names "strip beside [lindex $partition 0]"
 }
 
 proc area_at {x y} {
-    foreach area $::areas {
-        lassign $area name x_min y_min x_max y_max
-        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
-            return $name
-        }
-    }
-    return "outside the die"
+    set area [constant_area $x $y]
+    expr {$area eq "east" ? "east region" : "strip beside [string range $area 6 end]"}
 }
 
+# A shape lies in an area when both its corners do, since every area is a
+# rectangle
 proc inside {x_min y_min x_max y_max name} {
-    foreach area $::areas {
-        if {[lindex $area 0] ne $name} continue
-        lassign $area - area_x_min area_y_min area_x_max area_y_max
-        return [expr {$x_min >= $area_x_min && $x_max <= $area_x_max && $y_min >= $area_y_min && $y_max <= $area_y_max}]
-    }
-    return 0
+    expr {[area_at $x_min $y_min] eq $name && [area_at $x_max $y_max] eq $name}
 }
 
 proc over {x_min y_min x_max y_max} {
@@ -295,8 +278,7 @@ dict for {rule nets} $rule_nets {
     dict set rule_faults $rule [llength [lsort -unique $nets]]
 }
 set area_list {}
-foreach area $areas {
-    lassign $area name
+foreach name $area_names {
     if {[dict exists $area_ties $name]} {
         lappend area_list "$name [dict get $area_ties $name]"
     }
@@ -355,11 +337,8 @@ puts $channel "wire_segments $segments"
 puts $channel "wire_vias $vias"
 puts $channel "segments_by_layer [join $layer_list { }]"
 puts $channel [format "area_split_x_um %.2f" [microns $column_center]]
-foreach area $areas {
-    lassign $area name x_min y_min x_max y_max
+foreach name $area_names {
     set key area_[string map {" " _} $name]
-    puts $channel [format "%s_um %.2f %.2f %.2f %.2f" $key \
-        [microns $x_min] [microns $y_min] [microns $x_max] [microns $y_max]]
     puts $channel "${key}_tie_cells [expr {[dict exists $area_ties $name] ? [dict get $area_ties $name] : 0}]"
 }
 puts $channel "placed_cells $cells"

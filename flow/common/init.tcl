@@ -151,6 +151,41 @@ proc cell_kind {master} {
     return $kind
 }
 
+# Partition outlines of a top and the middle of their column, which split
+# the areas of the top's constant nets
+proc partition_column {} {
+    set ::partition_boxes {}
+    set center 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::blocks} continue
+        set box [$inst getBBox]
+        lappend ::partition_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set center [expr {$center + ([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    if {![llength $::partition_boxes]} {
+        error "no partition of $::blocks placed"
+    }
+    set ::column_center [expr {$center / [llength $::partition_boxes]}]
+}
+
+# Area of a constant net's pin: the top region east of the column's middle,
+# and west of it the strip beside the nearest partition
+proc constant_area {x y} {
+    if {$x >= $::column_center} {
+        return east
+    }
+    set nearest ""
+    foreach box $::partition_boxes {
+        lassign $box name x_min y_min x_max y_max
+        set distance [expr {$y < $y_min ? $y_min - $y : ($y > $y_max ? $y - $y_max : 0)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
+        }
+    }
+    return strip_$nearest
+}
+
 # Extract the routed wires for every corner, or for the one corner of a session that
 # loads only that corner. Where rc_scale gives a corner a factor, its capacitance is
 # scaled by it, as for the sign-off's minimum and maximum RC.

@@ -1,10 +1,11 @@
 # SRAM input hold cells
 
-# SRAM inputs, with the hold slack of each, that lie under a margin
-proc sram_hold_pins {margin} {
+# Input pins of the instances of some masters, with the hold slack of
+# each, that lie under a margin
+proc inputs_under {masters margin} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $::srams} continue
+        if {[[$inst getMaster] getName] ni $masters} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
@@ -14,6 +15,10 @@ proc sram_hold_pins {margin} {
         }
     }
     return $pins
+}
+
+proc sram_hold_pins {margin} {
+    inputs_under $::srams $margin
 }
 
 # Put a delay cell in front of each SRAM input under the margin, in the
@@ -59,20 +64,11 @@ proc pad_block_inputs {margin cell rounds {estimate 1}} {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set pins {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ni $::blocks} continue
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-                if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-                if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
-                lappend pins $iterm
-            }
-        }
+        set pins [inputs_under $::blocks $margin]
         puts [format "block hold: round %d, %d partition inputs under %.3f ns" $round [llength $pins] $margin]
         if {![llength $pins]} break
-        foreach iterm $pins {
+        foreach entry $pins {
+            lassign $entry iterm slack
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

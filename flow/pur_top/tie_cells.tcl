@@ -77,34 +77,7 @@ foreach net [lsort -unique $constant_nets] {
 }
 
 # Areas: the strip beside each partition, and the top region east of the column
-set partition_boxes {}
-set column_center 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $blocks} continue
-    set box [$inst getBBox]
-    lappend partition_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set column_center [expr {$column_center + ([$box xMin] + [$box xMax]) / 2.0}]
-}
-if {![llength $partition_boxes]} {
-    error "tie cells: no partition of $blocks placed"
-}
-set column_center [expr {$column_center / [llength $partition_boxes]}]
-
-proc load_area {x y} {
-    if {$x >= $::column_center} {
-        return east
-    }
-    set nearest ""
-    foreach box $::partition_boxes {
-        lassign $box name x_min y_min x_max y_max
-        set distance [expr {$y < $y_min ? $y_min - $y : ($y > $y_max ? $y - $y_max : 0)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $name
-            set nearest_distance $distance
-        }
-    }
-    return strip_$nearest
-}
+partition_column
 
 # Sort the loads by area and value, then along rows of bands $tie_span high,
 # west to east and back
@@ -129,7 +102,7 @@ foreach load $constant_loads {
     }
     set band [expr {$y / $span}]
     set order [expr {$band % 2 ? -$x : $x}]
-    dict lappend sets "[load_area $x $y] $value" [list $band $order $x $y $iterm]
+    dict lappend sets "[constant_area $x $y] $value" [list $band $order $x $y $iterm]
 }
 
 # Cut each sorted set into ties of up to $tie_fanout loads inside a $tie_span square
