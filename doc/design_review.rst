@@ -635,7 +635,8 @@ it.
      - low
      - The plan gives about 0.05 ns a stage. The partition's figure
        stands in ``signoff/pending``. The sign-off read one net at
-       0.63 ns on the first layout, so the flow repairs to 0.55 ns.
+       0.63 ns on run 3 of runs record *Hold cells and
+       transitions*, so the flow repairs to 0.55 ns.
      - sign-off ``electrical`` on the release layouts
    * - S22-5
      - The partitions' scan pins of groups 1 and 2 lie at the south end

@@ -818,13 +818,13 @@ Those four stages carry 0.238 ns of the 0.242 ns by which the flow read
 the data path slower. A load-bound stage takes about 0.9 times its
 output transition, so a stage held to 0.6 ns (9% of the period, and
 under the Liberty's table point at 0.64 ns) opens about 0.05 ns between
-the two readings, and a path only as much for each such stage. The flow
-repairs to 0.55 ns, because the sign-off's extraction read one routed
-net of the first layout at 0.63 ns where the flow's read it at
-0.60 ns. The clock
-tree stays below the limit too: its root nets reach 0.51 ns at the slow
-corner, and its register pins 63 ps at the typical corner, as the
-sign-off measures them. The SRAM pins keep their own, lower limit of
+the two readings, and a path opens that much for each such stage. The
+flow repairs to 0.55 ns, because the sign-off's extraction read one
+routed net of run 3 (runs record *Hold cells and transitions*) at
+0.63 ns where the flow's read it at 0.60 ns. The clock tree stays below
+the limit too: its root nets reach 0.51 ns at the slow corner, and its
+register pins 63 ps at the typical corner, as the sign-off measures
+them. The SRAM pins keep their own, lower limit of
 0.595 ns from their Liberty.
 
 The partition's frozen layout does not meet the limit: on the sign-off's

@@ -273,7 +273,7 @@ Transition limit
 
 The limit of 0.6 ns is set with ``set_max_transition`` in both modes of
 the top, and the flow repairs to 0.55 ns (``flow_max_transition`` in the
-top's settings), because on the first layout with the limit the
+top's settings), because on run 3's layout (DEF b0237890) the
 sign-off's extraction read ``load_slew15821/A`` at 0.630 ns where the
 flow's read 0.600 ns, and its electrical check failed there.
 

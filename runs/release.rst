@@ -95,8 +95,8 @@ The two tool rows were tried again with sign-off 1.6d. The frozen check
 of ``pur_top_eco`` with the frozen top's DEF as its start, keeping
 outline, pins, pin order, placement, ports, netlist and clock tree, gave
 "frozen.start is the final layout itself" again. The gate-level runs
-passed on the release layouts of both tops, and failed on an interim
-layout of release 1.4 (DEF b0237890) in the registers run from the first
+passed on the release layouts of both tops, and failed on run 3 of
+runs record *Hold cells and transitions* (DEF b0237890) in the registers run from the first
 start, as the row describes.
 
 A rehearsal of ``.ci/run`` on a clean clone of the tag ``v1.4``
