@@ -481,6 +481,16 @@ diagnosis.
      - 0
      - n/a
      - *Hold cells and transitions*
+   * - run 4: no clock target, flow repair to 0.55 ns (its global route log was not kept)
+     - pur_top
+     - final
+     - +0.323
+     - 0
+     - +0.081 (fast)
+     - n/a
+     - 0
+     - n/a
+     - *Hold cells and transitions*
    * - run 5: only ends under the hold margin padded
      - pur_top
      - final
