@@ -106,6 +106,16 @@ commit db420b4, which differs from it in documents alone, passed after
 1,192 s with the sign-off's Liberty 0.1.3 slack runs beside it for part
 of the time.
 
+After the tag, commit df1cefb moves the constant nets' areas into one
+procedure that the tie step and ``make constant-nets`` share, where the
+check had drawn them again, and shares one finder of input pins under a
+hold margin between the SRAM and partition input padding. A rebuild of
+the working build after it gave the same DEF and GDS at every level of
+both builds (top fa829a05 and 9eafd20b, partitions d542b5a9, d3055b52,
+9ccf456b and 174fa7a9). The constant net table is the same but for the
+four area outlines that it no longer lists, and ``make
+test-constant-nets`` made the same 8 assertions.
+
 Release 1.3
 -----------
 
