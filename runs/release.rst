@@ -115,6 +115,9 @@ both builds (top fa829a05 and 9eafd20b, partitions d542b5a9, d3055b52,
 9ccf456b and 174fa7a9). The constant net table is the same but for the
 four area outlines that it no longer lists, and ``make
 test-constant-nets`` made the same 8 assertions.
+A rehearsal of ``.ci/run`` on a clean clone of commit 1a36c32, with the
+mend in place, an empty home and no other run beside it, printed "ci:
+every step passed" after 1,307 s.
 
 Release 1.3
 -----------
