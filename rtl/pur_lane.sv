@@ -56,6 +56,7 @@ module pur_lane
 
   pur_clock_gate u_gate_shift (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (sample),
     .scan_en   (scan_en),
     .gated_clk (clk_shift)
@@ -63,6 +64,7 @@ module pur_lane
 
   pur_clock_gate u_gate_filter (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (stage[2]),
     .scan_en   (scan_en),
     .gated_clk (clk_filter)
@@ -70,6 +72,7 @@ module pur_lane
 
   pur_clock_gate u_gate_decide (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (stage[4]),
     .scan_en   (scan_en),
     .gated_clk (clk_decide)
@@ -77,6 +80,7 @@ module pur_lane
 
   pur_clock_gate u_gate_difference (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (stage[5]),
     .scan_en   (scan_en),
     .gated_clk (clk_difference)
@@ -84,6 +88,7 @@ module pur_lane
 
   pur_clock_gate u_gate_update (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (stage[6]),
     .scan_en   (scan_en),
     .gated_clk (clk_update)

@@ -56,6 +56,7 @@ module pur_livetime
     if (c >= CHANNELS && c < 3 * CHANNELS) begin : gen_gated
       pur_clock_gate u_count_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (step[c] | interval),
         .scan_en   (scan_en),
         .gated_clk (count_clk)
@@ -76,6 +77,7 @@ module pur_livetime
     // Copy the count at an interval command
     pur_clock_gate u_snapshot_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (interval),
       .scan_en   (scan_en),
       .gated_clk (snapshot_clk)
