@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin plan of the top against routed layouts"""
+"""Pin plans of the top and the partition against routed layouts"""
 
 import argparse
 import re
@@ -7,14 +7,25 @@ import sys
 
 FIELDS = ["pin", "interface", "edge", "layer", "x", "y", "width", "height"]
 
-INTERFACES = [
-    ("adc", r"adc_.*"),
-    ("event", r"evt_.*"),
-    ("axi", r"s_axi_.*"),
-    ("clock_reset", r"(clk|aclk|rst_n|aresetn)"),
-    ("test", r"(scan_en|test_mode)"),
-    ("scan", r"scan_(in|out)\[\d+\]"),
-]
+LEVEL_INTERFACES = {
+    "pur_top": [
+        ("adc", r"adc_.*"),
+        ("event", r"evt_.*"),
+        ("axi", r"s_axi_.*"),
+        ("clock_reset", r"(clk|aclk|rst_n|aresetn)"),
+        ("test", r"(scan_en|test_mode)"),
+        ("scan", r"scan_(in|out)\[\d+\]"),
+    ],
+    "pur_group": [
+        ("adc", r"adc_.*"),
+        ("lane", r"lane_.*"),
+        ("config", r"cfg_.*"),
+        ("clock_reset", r"(clk|rst_n)"),
+        ("test", r"(scan_en|test_mode)"),
+        ("scan", r"scan_(in|out)\[\d+\]"),
+    ],
+}
+INTERFACES = LEVEL_INTERFACES["pur_top"]
 
 
 class PlanError(Exception):
@@ -109,7 +120,7 @@ def write(arguments):
         name, (edge, layer, x, y, width, height) = item
         return (order.index(interface_of(name)), edges.index(edge), x, y)
 
-    print(f"# Pin plan of pur_top, written by scripts/pin_plan.py from {arguments.source}.")
+    print(f"# Pin plan of {arguments.level}, written by scripts/pin_plan.py from {arguments.source}.")
     print("# Positions are pin centers in microns, width and height the pin's shape.")
     print(",".join(FIELDS))
     for name, (edge, layer, x, y, width, height) in sorted(pins.items(), key=key):
@@ -147,16 +158,24 @@ def check(arguments):
     return 1 if failed else 0
 
 
+def use_level(level):
+    global INTERFACES
+    INTERFACES = LEVEL_INTERFACES[level]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="write a plan from a DEF")
     writer.add_argument("def_file")
     writer.add_argument("--source", required=True, help="what the DEF is, for the plan's header")
+    writer.add_argument("--level", choices=sorted(LEVEL_INTERFACES), default="pur_top")
     checker = commands.add_parser("check", help="compare routed layouts with the plan")
     checker.add_argument("--plan", required=True)
+    checker.add_argument("--level", choices=sorted(LEVEL_INTERFACES), default="pur_top")
     checker.add_argument("def_files", nargs="+")
     arguments = parser.parse_args()
+    use_level(arguments.level)
     try:
         return write(arguments) if arguments.command == "write" else check(arguments)
     except PlanError as error:

@@ -254,6 +254,42 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
 }
 
+# Place every pin of the level where its pin plan puts it, and fail on a
+# plan row that names no port or a port that the plan leaves out
+proc place_planned_pins {plan} {
+    set block [ord::get_db_block]
+    set channel [open $plan]
+    set planned [dict create]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
+        lassign [split $line ,] name interface edge layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: planned pin $name is no port of $::level"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set planned $name [list $edge $x $y]
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        set type [[$bterm getNet] getSigType]
+        if {$type ni {POWER GROUND} && ![dict exists $planned [$bterm getName]]} {
+            error "floorplan: port [$bterm getName] has no place in $plan"
+        }
+    }
+    puts "floorplan: [dict size $planned] pins placed from $plan"
+    return $planned
+}
+
+# Fail where a planned pin leaves its interface's stretch of edge
+proc require_pin {planned name edge low high} {
+    lassign [dict get $planned $name] planned_edge x y
+    set along [expr {$edge in {west east} ? $y : $x}]
+    if {$planned_edge ne $edge || $along < $low - 1e-6 || $along > $high + 1e-6} {
+        error [format "floorplan: pin %s planned on the %s edge at %.3f um, its interface needs the %s edge from %.3f to %.3f um" \
+            $name $planned_edge $along $edge $low $high]
+    }
+}
+
 proc all_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -30,15 +30,11 @@ if {[llength $sram_insts] != 4} {
     error "floorplan: expected 4 instances of $sram_master, found [llength $sram_insts]"
 }
 
-# Size the core from the starting utilization, at a fixed height
+# Measure the starting utilization of the frozen core
 set core_height [expr {$core_rows * $row_height}]
-if {$core_width eq ""} {
-    set needed [expr {($cell_area + $macro_area) / $start_utilization / $core_height}]
-    set core_width [expr {ceil($needed / $site_width) * $site_width}]
-}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2 (flops as scan flops), macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, %.1f%% utilization" $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: core %.2f x %.2f um, %.2f%% utilization" $core_width $core_height [expr {100 * $utilization}]]
 
 lassign $core_space space_bottom space_top space_left space_right
 set core_llx $space_left
@@ -69,22 +65,22 @@ foreach inst $sram_insts index {0 1 2 3} {
 # Keep rows clear of the SRAMs by the halo
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Put the ADC pins on the west edge between the SRAMs
+# Place every pin where the pin plan puts it
+set planned_pins [place_planned_pins $pin_plan]
+
+# Hold the plan to the data flow: the ADC pins on the west edge between the
+# SRAMs, the lane pins at the north end of the east edge and the rest below
+# them. Groups 2 and 3 are mirrored about the x-axis in the top, so the lane
+# pins of groups 1 and 2 then face the die's center line.
 set band_low [expr {$core_lly + $sram_height + $sram_halo}]
 set band_high [expr {$north_y - $sram_halo}]
-set west [get_ports $west_pins]
-set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" $band_low $band_high]
-
-# Put the lane pins at the north end of the east edge, the rest below them
-# Groups 2 and 3 are mirrored about the x-axis in the top, so the lane pins
-# of groups 1 and 2 then face the die's center line.
-set ends [get_ports $end_pins]
 set split [expr {$core_ury - $end_pin_share * $core_height}]
-set_io_pin_constraint -pin_names $ends -region [format "right:%.2f-%.2f" $split $core_ury]
-set placed [lmap port [concat $west $ends] { get_full_name $port }]
-set others [lmap port [get_ports *] {
-    if {[get_full_name $port] in $placed} continue
-    set port
-}]
-set_io_pin_constraint -pin_names $others -region [format "right:%.2f-%.2f" $core_lly $split]
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+foreach name [dict keys $planned_pins] {
+    if {[string match adc_* $name]} {
+        require_pin $planned_pins $name west $band_low $band_high
+    } elseif {[string match lane_* $name]} {
+        require_pin $planned_pins $name east $split $core_ury
+    } else {
+        require_pin $planned_pins $name east $core_lly $split
+    }
+}

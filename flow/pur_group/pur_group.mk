@@ -18,5 +18,8 @@ pur_group_GDS_CELLS := $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_L
 pur_group_VIEWS_STAGE ?= final
 
 pur_group_PICTURE_RESOLUTION := 1.0
+# Every pin where the pin plan puts it
+pur_group_FLOORPLAN_INPUTS := flow/pur_group/pins.csv
+
 $(eval $(call level_flow,pur_group))
 $(eval $(call level_checks,pur_group))

@@ -4,9 +4,10 @@
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set flow_corners {slow}
 
-# Outline
+# Outline, frozen at RTL freeze: the core width that the starting
+# utilization gave at trial synthesis
 set core_rows 132
-set core_width {}
+set core_width 1956.96
 set start_utilization 0.62
 set core_space {3.78 3.78 4.8 4.8}
 
@@ -15,9 +16,8 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_halo 10.0
 set sram_gap 20.0
 
-# Pins
-set pin_layer_h Metal3
-set pin_layer_v Metal2
+# Pins: the plan, and the sides that it must keep
+set pin_plan flow/pur_group/pins.csv
 set west_pins {adc_data* adc_valid}
 set end_pins {lane_*}
 set end_pin_share 0.5

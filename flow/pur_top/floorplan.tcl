@@ -293,37 +293,9 @@ foreach layer_name $channel_layers {
     }
 }
 
-# Place every pin where the pin plan puts it
-set plan_channel [open $pin_plan]
-set planned_pins [dict create]
-foreach line [split [read $plan_channel] \n] {
-    if {$line eq "" || [string match #* $line] || [string match pin,* $line]} continue
-    lassign [split $line ,] name interface edge layer x y width height
-    if {[$block findBTerm $name] eq "NULL"} {
-        error "floorplan: planned pin $name is no port of $level"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    dict set planned_pins $name [list $edge $x $y]
-}
-close $plan_channel
-foreach bterm [$block getBTerms] {
-    set type [[$bterm getNet] getSigType]
-    if {$type ni {POWER GROUND} && ![dict exists $planned_pins [$bterm getName]]} {
-        error "floorplan: port [$bterm getName] has no place in $pin_plan"
-    }
-}
-puts "floorplan: [dict size $planned_pins] pins placed from $pin_plan"
-
-# Hold the plan to the data flow. A pin outside its interface's stretch of
-# edge fails here, before any cell is placed.
-proc require_pin {name edge low high} {
-    lassign [dict get $::planned_pins $name] planned_edge x y
-    set along [expr {$edge in {west east} ? $y : $x}]
-    if {$planned_edge ne $edge || $along < $low - 1e-6 || $along > $high + 1e-6} {
-        error [format "floorplan: pin %s planned on the %s edge at %.3f um, its interface needs the %s edge from %.3f to %.3f um" \
-            $name $planned_edge $along $edge $low $high]
-    }
-}
+# Place every pin where the pin plan puts it. A pin outside its interface's
+# stretch of edge fails below, before any cell is placed.
+set planned_pins [place_planned_pins $pin_plan]
 
 # Each ADC pin level with the partition pin that its register drives
 set checked_adc 0
@@ -340,7 +312,7 @@ foreach partition $partitions {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
             foreach bterm [[$input getNet] getBTerms] {
                 if {![string match adc_data* [$bterm getName]]} continue
-                require_pin [$bterm getName] west $y $y
+                require_pin $planned_pins [$bterm getName] west $y $y
                 incr checked_adc
             }
         }
@@ -351,7 +323,7 @@ if {$checked_adc != [llength [lsearch -all [dict keys $planned_pins] adc_data*]]
 }
 
 # adc_valid, which feeds all four partitions, at the middle of the west edge
-require_pin adc_valid west [expr {$die_height / 2 - 20}] [expr {$die_height / 2 + 20}]
+require_pin $planned_pins adc_valid west [expr {$die_height / 2 - 20}] [expr {$die_height / 2 + 20}]
 
 # The event port south of the middle of the east edge between the stacks,
 # AXI4-Lite north of it, and clocks, resets and test controls between them
@@ -361,11 +333,11 @@ set east_middle [expr {($east_low + $east_high) / 2}]
 set east_span [expr {$east_pins_share * ($east_high - $east_low) / 2}]
 foreach name [dict keys $planned_pins] {
     if {$name in {clk aclk rst_n aresetn scan_en test_mode}} {
-        require_pin $name east [expr {$east_middle - 20}] [expr {$east_middle + 20}]
+        require_pin $planned_pins $name east [expr {$east_middle - 20}] [expr {$east_middle + 20}]
     } elseif {[string match evt_* $name]} {
-        require_pin $name east [expr {$east_middle - $east_span}] [expr {$east_middle - 25}]
+        require_pin $planned_pins $name east [expr {$east_middle - $east_span}] [expr {$east_middle - 25}]
     } elseif {[string match s_axi_* $name]} {
-        require_pin $name east [expr {$east_middle + 25}] [expr {$east_middle + $east_span}]
+        require_pin $planned_pins $name east [expr {$east_middle + 25}] [expr {$east_middle + $east_span}]
     }
 }
 
@@ -378,8 +350,8 @@ set corridor_west [expr {$column_east + 10}]
 set corridor_east [expr {$die_width - [microns [[[lindex $spectrum_srams 0] getMaster] getWidth]] - 10}]
 for {set chain 0} {$chain < $scan_first_chain + $top_chains} {incr chain} {
     if {$chain == $scan_first_chain} {
-        require_pin "scan_in\[$chain\]" south $corridor_west $corridor_east
-        require_pin "scan_out\[$chain\]" north $corridor_west $corridor_east
+        require_pin $planned_pins "scan_in\[$chain\]" south $corridor_west $corridor_east
+        require_pin $planned_pins "scan_out\[$chain\]" north $corridor_west $corridor_east
         continue
     }
     if {$chain < $scan_first_chain} {
@@ -387,7 +359,7 @@ for {set chain 0} {$chain < $scan_first_chain + $top_chains} {incr chain} {
     } else {
         set edge [expr {$chain < $scan_first_chain + $top_chains / 2 ? "south" : "north"}]
     }
-    require_pin "scan_in\[$chain\]" $edge $corridor_west $corridor_east
-    require_pin "scan_out\[$chain\]" $edge $corridor_west $corridor_east
+    require_pin $planned_pins "scan_in\[$chain\]" $edge $corridor_west $corridor_east
+    require_pin $planned_pins "scan_out\[$chain\]" $edge $corridor_west $corridor_east
 }
 puts "floorplan: every planned pin lies on its interface's stretch of edge"
