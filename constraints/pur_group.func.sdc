@@ -15,6 +15,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Data transitions, the top's limit
+# A stage that drives a slower transition reads 4 to 10% slower on the
+# flow's extraction than on the sign-off's, over 0.03 ns, so the two would
+# disagree on which paths bind.
+set_max_transition 0.6 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

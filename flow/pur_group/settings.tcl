@@ -35,6 +35,10 @@ set strap_offset 12.6
 set sram_strap_width 2.0
 set sram_strap_pitch 15.12
 
+# Repair transitions to 0.55 ns against the constraints' 0.6 ns, since the
+# sign-off's extraction read a routed net 5% slower than the flow's
+set flow_max_transition 0.55
+
 # Placement, with a buffer on every port that switches
 set place_density 0.70
 set place_seed 1
