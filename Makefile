@@ -84,15 +84,18 @@ constant-nets: $(CONSTANT_BUILD)/pur_top/final.odb
 test-constant-nets: $(BUILD)/pur_top/final.odb
 	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/constant_nets_test.sh
 
-# The pins of the routed top of each build against the pin plan
+# The pins of the routed top and partition of each build against their pin plans
 PIN_PLAN := flow/pur_top/pins.csv
+GROUP_PIN_PLAN := flow/pur_group/pins.csv
 .PHONY: pin-plan pin-plan-eco test-pin-plan
-pin-plan: $(BUILD)/pur_top/final.def
-	$(PYTHON) scripts/pin_plan.py check --plan $(PIN_PLAN) $<
-pin-plan-eco: $(BUILD)/pur_top_eco/final.def
-	$(PYTHON) scripts/pin_plan.py check --plan $(PIN_PLAN) $<
-test-pin-plan: $(BUILD)/pur_top/final.def
-	PYTHON=$(PYTHON) BUILD=$(BUILD) PIN_PLAN=$(PIN_PLAN) tests/pin_plan_test.sh
+pin-plan: $(BUILD)/pur_top/final.def $(BUILD)/pur_group/final.def
+	$(PYTHON) scripts/pin_plan.py check --level pur_top --plan $(PIN_PLAN) $(BUILD)/pur_top/final.def
+	$(PYTHON) scripts/pin_plan.py check --level pur_group --plan $(GROUP_PIN_PLAN) $(BUILD)/pur_group/final.def
+pin-plan-eco: $(BUILD)/pur_top_eco/final.def $(BUILD)/pur_group_eco/final.def
+	$(PYTHON) scripts/pin_plan.py check --level pur_top --plan $(PIN_PLAN) $(BUILD)/pur_top_eco/final.def
+	$(PYTHON) scripts/pin_plan.py check --level pur_group --plan $(GROUP_PIN_PLAN) $(BUILD)/pur_group_eco/final.def
+test-pin-plan: $(BUILD)/pur_top/final.def $(BUILD)/pur_group/final.def
+	PYTHON=$(PYTHON) BUILD=$(BUILD) PIN_PLAN=$(PIN_PLAN) GROUP_PIN_PLAN=$(GROUP_PIN_PLAN) tests/pin_plan_test.sh
 
 include tools/targets.mk
 include scripts/flat_timing.mk

@@ -1,24 +1,27 @@
 #!/usr/bin/env bash
-# Pin plan check on faulty copies of the routed top's DEF
+# Pin plan check on faulty copies of the routed top's and partition's DEFs
 
 set -u
 source tests/tally.sh
 build=${BUILD:-build}
 plan=${PIN_PLAN:-flow/pur_top/pins.csv}
+group_plan=${GROUP_PIN_PLAN:-flow/pur_group/pins.csv}
 python=${PYTHON:-python3}
 good=$build/pur_top/final.def
+group_good=$build/pur_group/final.def
 out=$build/tests/pin_plan
 rm -rf "$out"
 mkdir -p "$out"
 
-if [ ! -s "$good" ]; then
-    refuse "pin plan test: no routed top in $good"
+if [ ! -s "$good" ] || [ ! -s "$group_good" ]; then
+    refuse "pin plan test: no routed top in $good or no routed partition in $group_good"
 fi
 
 # Run the check on a DEF and a plan, and keep its report
+level=pur_top
 check() {
     local name=$1 def=$2 use_plan=${3:-$plan}
-    $python scripts/pin_plan.py check --plan "$use_plan" "$def" > "$out/$name.log" 2>&1
+    $python scripts/pin_plan.py check --level $level --plan "$use_plan" "$def" > "$out/$name.log" 2>&1
 }
 
 # A case passes when the check fails with the expected words in its report
@@ -86,6 +89,39 @@ expect_fail wrong_interface "pin clk is planned under axi" "$good" "$out/wrong_i
 
 # A DEF that is not there
 expect_fail absent "can't read $out/absent.def" "$out/absent.def"
+
+echo "pin plan test: the routed partition must pass"
+level=pur_group
+plan=$group_plan
+if check group_good "$group_good"; then
+    pass "routed partition"
+else
+    fail "routed partition, see $out/group_good.log"
+fi
+
+echo "pin plan test: each faulty partition copy must fail"
+
+# Swap two ADC pins of lane 0
+$python - "$group_good" "$out/group_swapped.def" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+places = {}
+for name in ("adc_data[0]", "adc_data[1]"):
+    entry = re.search(r"    - %s \+ NET .*?\+ (?:PLACED|FIXED) (\( \d+ \d+ \))" % re.escape(name), text, re.S)
+    if not entry:
+        sys.exit("no %s pin" % name)
+    places[name] = entry
+first, second = places["adc_data[0]"], places["adc_data[1]"]
+spans = sorted([(first.start(1), first.end(1), second.group(1)), (second.start(1), second.end(1), first.group(1))], reverse=True)
+for start, end, value in spans:
+    text = text[:start] + value + text[end:]
+open(sys.argv[2], "w").write(text)
+EOF
+expect_fail group_swapped "adc_data[0] is at" "$out/group_swapped.def"
+
+# A lane pin planned under the configuration bus
+sed 's/^lane_veto\[0\],lane,/lane_veto[0],config,/' "$plan" > "$out/group_wrong_interface.csv"
+expect_fail group_wrong_interface "pin lane_veto[0] is planned under config" "$group_good" "$out/group_wrong_interface.csv"
 
 rm -f "$out"/*.def
 tally
