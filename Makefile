@@ -22,7 +22,7 @@ help:
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
 	@echo "make spectrum-crossings [CROSSINGS_DB=FILE] | hold-cells [HOLD_BUILD=FOLDER] | test-hold-cells"
 	@echo "make constant-nets [CONSTANT_BUILD=FOLDER] | test-constant-nets"
-	@echo "make pin-plan | pin-plan-eco | test-pin-plan"
+	@echo "make pin-plan | pin-plan-eco | test-pin-plan | adc-pin-table"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
 
 include tools/tools.mk
@@ -87,13 +87,18 @@ test-constant-nets: $(BUILD)/pur_top/final.odb
 # The pins of the routed top and partition of each build against their pin plans
 PIN_PLAN := flow/pur_top/pins.csv
 GROUP_PIN_PLAN := flow/pur_group/pins.csv
-.PHONY: pin-plan pin-plan-eco test-pin-plan
+.PHONY: pin-plan pin-plan-eco test-pin-plan adc-pin-table
 pin-plan: $(BUILD)/pur_top/final.def $(BUILD)/pur_group/final.def
 	$(PYTHON) scripts/pin_plan.py check --level pur_top --plan $(PIN_PLAN) $(BUILD)/pur_top/final.def
 	$(PYTHON) scripts/pin_plan.py check --level pur_group --plan $(GROUP_PIN_PLAN) $(BUILD)/pur_group/final.def
+	$(PYTHON) scripts/pin_plan.py adc-table --plan $(PIN_PLAN) | diff doc/adc_pins.inc - \
+		|| { echo "pin plan: FAIL, doc/adc_pins.inc differs from the plan (make adc-pin-table)"; exit 1; }
+	@echo "pin plan: doc/adc_pins.inc matches the plan"
 pin-plan-eco: $(BUILD)/pur_top_eco/final.def $(BUILD)/pur_group_eco/final.def
 	$(PYTHON) scripts/pin_plan.py check --level pur_top --plan $(PIN_PLAN) $(BUILD)/pur_top_eco/final.def
 	$(PYTHON) scripts/pin_plan.py check --level pur_group --plan $(GROUP_PIN_PLAN) $(BUILD)/pur_group_eco/final.def
+adc-pin-table:
+	$(PYTHON) scripts/pin_plan.py adc-table --plan $(PIN_PLAN) > doc/adc_pins.inc
 test-pin-plan: $(BUILD)/pur_top/final.def $(BUILD)/pur_group/final.def
 	PYTHON=$(PYTHON) BUILD=$(BUILD) PIN_PLAN=$(PIN_PLAN) GROUP_PIN_PLAN=$(GROUP_PIN_PLAN) tests/pin_plan_test.sh
 

@@ -105,6 +105,21 @@ its LEF stays valid. Release 1.4 moves no pin. A later move will be
 listed here with its reason, and each build's routed top is compared with
 the plan (``make pin-plan``, ``make pin-plan-eco``).
 
+From release 1.5 the partition's pins come from a plan of their own
+(``flow/pur_group/pins.csv``), taken from release 1.4's routed partition,
+so the partition's LEF, the top's ADC strip and the table below keep
+their places. The same checks compare each build's routed partition with
+it.
+
+The ADC pins stand on the west edge in the order below. Each top pin is
+level with the partition pin that its strip register drives, and the
+partition's pin placer chose that order in release 1.0, so a lane's 14
+bits are not in bit order. The lanes of groups 0 and 1 stand 1, 0, 2, 3
+from the south, and those of the mirrored groups 2 and 3 stand 3, 2, 0, 1.
+Positions are the centers of pins of 0.72 x 0.2 um on Metal3 at x = 0.36 um.
+
+.. include:: adc_pins.inc
+
 Inputs are timed with an ``sg13g2_buf_4`` driver, outputs with the loads
 of the specification's limits (10 fF on ``adc_*``, 20 fF on the others).
 Every budget is a delay outside the block measured from the mean clock

@@ -6,6 +6,8 @@ import re
 import sys
 
 FIELDS = ["pin", "interface", "edge", "layer", "x", "y", "width", "height"]
+SAMPLE_BITS = 14
+LANES = 4
 
 LEVEL_INTERFACES = {
     "pur_top": [
@@ -158,6 +160,39 @@ def check(arguments):
     return 1 if failed else 0
 
 
+def adc_table(arguments):
+    """The top's ADC pins along the west edge, lane by lane from the south"""
+    plan = read_plan(arguments.plan)
+    lanes = {}
+    for name, (edge, layer, x, y, width, height) in plan.items():
+        match = re.fullmatch(r"adc_data\[(\d+)\]", name)
+        if not match:
+            continue
+        if edge != "west":
+            raise PlanError(f"{name} is planned on the {edge} edge, not the west")
+        index = int(match.group(1))
+        lanes.setdefault(index // SAMPLE_BITS, []).append((y, index % SAMPLE_BITS))
+    if not lanes:
+        raise PlanError(f"{arguments.plan} has no adc_data pins")
+    print(f".. Written by scripts/pin_plan.py adc-table from {arguments.plan}.")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    for heading in ("Lane", "Group", "Pins", "From y (um)", "To y (um)", "Bits from south to north"):
+        print(f"   {'*' if heading == 'Lane' else ' '} - {heading}")
+    for lane in sorted(lanes, key=lambda lane: min(lanes[lane])):
+        pins = sorted(lanes[lane])
+        low = lane * SAMPLE_BITS
+        print(f"   * - {lane}")
+        print(f"     - {lane // LANES}")
+        print(f"     - ``adc_data[{low + SAMPLE_BITS - 1}:{low}]``")
+        print(f"     - {pins[0][0]:,.2f}")
+        print(f"     - {pins[-1][0]:,.2f}")
+        print(f"     - {', '.join(str(bit) for _, bit in pins)}")
+    return 0
+
+
 def use_level(level):
     global INTERFACES
     INTERFACES = LEVEL_INTERFACES[level]
@@ -174,10 +209,14 @@ def main():
     checker.add_argument("--plan", required=True)
     checker.add_argument("--level", choices=sorted(LEVEL_INTERFACES), default="pur_top")
     checker.add_argument("def_files", nargs="+")
+    table = commands.add_parser("adc-table", help="tabulate the top's ADC pins for the integration notes")
+    table.add_argument("--plan", required=True)
+    table.add_argument("--level", choices=["pur_top"], default="pur_top")
     arguments = parser.parse_args()
     use_level(arguments.level)
+    commands = {"write": write, "check": check, "adc-table": adc_table}
     try:
-        return write(arguments) if arguments.command == "write" else check(arguments)
+        return commands[arguments.command](arguments)
     except PlanError as error:
         print(f"pin plan: FAIL, {error}")
         return 1
