@@ -1,6 +1,5 @@
-diff -ruN a/rtl/pur_group.sv b/rtl/pur_group.sv
---- a/rtl/pur_group.sv	2026-12-23 22:06:18.072513426 +0000
-+++ b/rtl/pur_group.sv	2026-12-23 22:06:26.257636824 +0000
+--- a/rtl/pur_group.sv
++++ b/rtl/pur_group.sv
 @@ -71,6 +71,7 @@
    logic [2:0]              trap_shift;
    logic [2:0]              fast_length_m1;
@@ -25,9 +24,8 @@ diff -ruN a/rtl/pur_group.sv b/rtl/pur_group.sv
        .trap_shift         (trap_shift_active),
        .peak_offset        (peak_offset_active),
        .window             (window_active),
-diff -ruN a/rtl/pur_group_regs.sv b/rtl/pur_group_regs.sv
---- a/rtl/pur_group_regs.sv	2026-12-23 22:06:18.072572687 +0000
-+++ b/rtl/pur_group_regs.sv	2026-12-23 22:38:00.627332427 +0000
+--- a/rtl/pur_group_regs.sv
++++ b/rtl/pur_group_regs.sv
 @@ -23,6 +23,7 @@
    output logic [2:0]                trap_shift,
    output logic [2:0]                fast_length_m1,
@@ -69,9 +67,8 @@ diff -ruN a/rtl/pur_group_regs.sv b/rtl/pur_group_regs.sv
        GROUP_INFO: begin
          read_data = 32'(LANES);
        end
-diff -ruN a/rtl/pur_inspector.sv b/rtl/pur_inspector.sv
---- a/rtl/pur_inspector.sv	2026-12-23 22:06:18.072620727 +0000
-+++ b/rtl/pur_inspector.sv	2026-12-23 22:14:13.140542539 +0000
+--- a/rtl/pur_inspector.sv
++++ b/rtl/pur_inspector.sv
 @@ -9,6 +9,8 @@
    input  logic       candidate,
    input  logic       first_c,
@@ -120,9 +117,8 @@ diff -ruN a/rtl/pur_inspector.sv b/rtl/pur_inspector.sv
        event_vetoed <= 1'b1;
      end
    end
-diff -ruN a/rtl/pur_lane.sv b/rtl/pur_lane.sv
---- a/rtl/pur_lane.sv	2026-12-23 22:06:18.072663457 +0000
-+++ b/rtl/pur_lane.sv	2026-12-23 22:14:13.139953074 +0000
+--- a/rtl/pur_lane.sv
++++ b/rtl/pur_lane.sv
 @@ -32,6 +32,7 @@
    input  logic [17:0]         rearm_level,
    input  logic                enable,
@@ -131,7 +127,7 @@ diff -ruN a/rtl/pur_lane.sv b/rtl/pur_lane.sv
    input  logic [2:0]          trap_shift,
    input  logic [7:0]          peak_offset,
    input  logic [7:0]          window,
-@@ -147,6 +148,82 @@
+@@ -152,6 +153,82 @@
      .baseline_value  (baseline_value)
    );
  
@@ -214,7 +210,7 @@ diff -ruN a/rtl/pur_lane.sv b/rtl/pur_lane.sv
    // Pile-up inspector
    pur_inspector u_inspector (
      .clk             (clk),
-@@ -156,6 +233,8 @@
+@@ -161,6 +238,8 @@
      .candidate       (candidate),
      .first_c         (first_c),
      .filling_c       (filling_c),
