@@ -195,6 +195,113 @@ proc move_new_resets {} {
     return $moved
 }
 
+# Hang each new flop's clock on the leaf net of a frozen flop with the same
+# clock root: the nearest leaf that has room under MAX_FANOUT and whose sinks'
+# box reaches the flop, else a copy of the nearest leaf buffer whose feed net
+# has room, at least as strong as BUFFER, placed beside that buffer and shared
+# by up to MAX_FANOUT new flops, whose wire it drives from there.
+# The patched netlist joined them to the root of their clock, the trunk or a
+# clock gate's output, where they were clocked up to 0.4 ns before the frozen
+# flops. A far sink on a frozen leaf, or a copy far along a feed net, delays
+# the frozen flops behind that net too. Returns the numbers of flops moved and
+# of leaf copies.
+proc move_new_clocks {max_fanout buffer} {
+    set block [ord::get_db_block]
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    set frozen_flops {}
+    set new_flops {}
+    foreach inst [all_flops] {
+        set net [[$inst findITerm CLK] getNet]
+        if {[dict exists $::before [$inst getName]]} {
+            lappend frozen_flops [list $net [tree_root $net] {*}[$inst getLocation]]
+        } else {
+            lappend new_flops $inst
+        }
+    }
+    set moved 0
+    set copies [dict create]
+    set copy_count 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops] {
+        set pin [$inst findITerm CLK]
+        set old_net [$pin getNet]
+        set root [tree_root $old_net]
+        lassign [$inst getLocation] x y
+
+        # Rank the frozen leaves of the same root by distance
+        set leaves [dict create]
+        foreach entry $frozen_flops {
+            lassign $entry leaf leaf_root leaf_x leaf_y
+            if {$leaf_root ne $root} continue
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            set name [$leaf getName]
+            if {![dict exists $leaves $name] || $distance < [lindex [dict get $leaves $name] 1]} {
+                dict set leaves $name [list $leaf $distance]
+            }
+        }
+        set ranked [lmap entry [lsort -real -index 1 [dict values $leaves]] { lindex $entry 0 }]
+
+        # Join a leaf that has room and reaches the flop
+        set target ""
+        foreach leaf $ranked {
+            set loads 0
+            set box {}
+            foreach iterm [$leaf getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                if {![llength $box]} { set box [list $sink_x $sink_y $sink_x $sink_y] }
+                lassign $box low_x low_y high_x high_y
+                set box [list [expr {min($low_x, $sink_x)}] [expr {min($low_y, $sink_y)}] \
+                    [expr {max($high_x, $sink_x)}] [expr {max($high_y, $sink_y)}]]
+            }
+            lassign $box low_x low_y high_x high_y
+            if {$loads < $max_fanout && $x >= $low_x - $reach && $x <= $high_x + $reach \
+                    && $y >= $low_y - $reach && $y <= $high_y + $reach} {
+                set target $leaf
+                break
+            }
+        }
+
+        # Else share a copy of a leaf buffer whose feed has room
+        foreach leaf [expr {$target eq "" ? $ranked : {}}] {
+            set leaf_name [$leaf getName]
+            if {[dict exists $copies $leaf_name] && [lindex [dict get $copies $leaf_name] 1] < $max_fanout} {
+                lassign [dict get $copies $leaf_name] target count
+                dict set copies $leaf_name [list $target [expr {$count + 1}]]
+                break
+            }
+            set driver ""
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} continue
+            set feed [[$driver findITerm A] getNet]
+            set feed_loads [llength [lmap iterm [$feed getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+            if {$feed_loads >= $max_fanout} continue
+            incr copy_count
+            set master [$driver getMaster]
+            regexp {_(\d+)$} [$master getName] -> leaf_drive
+            regexp {_(\d+)$} $buffer -> copy_drive
+            if {$leaf_drive < $copy_drive} { set master [[ord::get_db] findMaster $buffer] }
+            set copy [odb::dbInst_create $block $master eco_clock_copy_$copy_count]
+            set target [odb::dbNet_create $block eco_clock_copy_net_$copy_count]
+            $target setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm X] connect $target
+            $copy setLocation {*}[$driver getLocation]
+            $copy setPlacementStatus PLACED
+            dict set copies $leaf_name [list $target 1]
+            break
+        }
+        if {$target eq "" || $target eq $old_net} continue
+        $pin disconnect
+        $pin connect $target
+        sweep_net $old_net
+        incr moved
+    }
+    return [list $moved $copy_count]
+}
+
 # Give the new flops leaf buffers of their own where the patched netlist put
 # them on a net of the tree beyond MAX_FANOUT loads: a copy of the net's
 # buffer, fed from the same net, for every MAX_FANOUT of them, or a BUFFER fed

@@ -37,11 +37,17 @@ figure nets_with_other_pins $::eco_nets_changed
 # Place only the new and resized cells, with every other cell locked
 place_changed_cells
 
-# Hang each new flop's reset on the reset net of the nearest frozen flop that
-# has the same source, and give the new flops clock leaves within the fanout limit
+# Hang each new flop's reset and clock on the nets of the nearest frozen flops
+# that have the same source, and keep every clock net within the fanout limit
 source flow/common/scan_nets.tcl
 figure resets_moved_to_leaves [move_new_resets]
+lassign [move_new_clocks $max_fanout $leaf_copy_buffer] clocks_moved leaf_copies
+figure clocks_moved_to_leaves $clocks_moved
+figure clock_leaf_copies_for_new_flops $leaf_copies
 figure clock_leaf_copies [split_clock_leaves $max_fanout $leaf_copy_buffer]
+if {$leaf_copies} {
+    set_dont_touch [get_cells eco_clock_copy_*]
+}
 place_changed_cells
 
 # Take the wires off every net of a new, resized or moved cell, route them
