@@ -68,10 +68,12 @@ dict for {group count} $found {
 }
 
 # Sort the delay and buffer cells that the flow adds: hold repair (holdN),
-# SRAM input pads (sram_holdN), and delay cells that hold repair made out of
-# existing buffers by resizing them. The clock cells of sram_clock.tcl and
+# SRAM input pads (sram_holdN), partition input pads (block_holdN), port
+# buffers that hold repair resized into delay cells (inputN, outputN), and
+# other buffers that it resized. The clock cells of sram_clock.tcl and
 # clock_balance.tcl sit in the clock tree and are counted apart.
-set kinds {hold sram_hold resized}
+set kinds {hold sram_hold block_hold port resized}
+set kind_titles {hold sram pads ports resize}
 set clock_cells [dict create]
 set hold_cells {}
 foreach inst [$block getInsts] {
@@ -85,6 +87,10 @@ foreach inst [$block getInsts] {
         set kind hold
     } elseif {[regexp {^sram_hold\d*$} $name]} {
         set kind sram_hold
+    } elseif {[regexp {^block_hold\d*$} $name]} {
+        set kind block_hold
+    } elseif {[string match sg13g2_dlygate* $master] && [regexp {^(input|output)\d+$} $name]} {
+        set kind port
     } elseif {[string match sg13g2_dlygate* $master] && ![string match *.* $name]} {
         set kind resized
     } else {
@@ -223,19 +229,20 @@ proc count {table key} {
 set lines {}
 lappend lines "layout $layout"
 lappend lines "partition views $block_dir"
-lappend lines [format "%-36s %6s %6s %6s %6s  %-28s %s" group hold sram resize total \
-    "hold by pin d/scan/rst/other" "reaching: hold sram resize"]
+set columns [string repeat " %6s" [llength $kinds]]
+lappend lines [format "%-36s$columns %6s  %-28s %s" group {*}$kind_titles total \
+    "hold by pin d/scan/rst/other" "reaching: $kind_titles"]
 set totals [dict create]
 foreach group $groups {
     set row [lmap kind $kinds { count $nearest "$group $kind" }]
     set pins [lmap pin {data scan reset other} { count $kinds_at "$group hold $pin" }]
     set reach [lmap kind $kinds { count $reaching "$group $kind" }]
     foreach kind $kinds value $row { dict incr totals $kind $value }
-    lappend lines [format "%-36s %6d %6d %6d %6d  %-28s %s" [dict get $group_titles $group] {*}$row \
+    lappend lines [format "%-36s$columns %6d  %-28s %s" [dict get $group_titles $group] {*}$row \
         [tcl::mathop::+ {*}$row] [join $pins /] [join $reach " "]]
 }
 set row [lmap kind $kinds { dict get $totals $kind }]
-lappend lines [format "%-36s %6d %6d %6d %6d" total {*}$row [tcl::mathop::+ {*}$row]]
+lappend lines [format "%-36s$columns %6d" total {*}$row [tcl::mathop::+ {*}$row]]
 lappend lines "cells that reach several groups: $several"
 dict for {prefix number} $clock_cells {
     lappend lines "clock cells, not counted: ${prefix}* $number"
