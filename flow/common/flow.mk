@@ -35,6 +35,7 @@ define level_flow
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_STITCH_SCRIPT ?= 6_scan_stitch
 $(1)_STITCH_INPUTS ?= flow/common/6_scan_stitch.tcl flow/common/scan_nets.tcl
+$(1)_PLACE_INPUTS ?= flow/common/5_global_place.tcl
 $(1)_REPAIR_INPUTS ?= flow/common/7_repair.tcl
 $(1)_CTS_SCRIPT ?= 9_cts
 $(1)_CTS_INPUTS ?= flow/common/9_cts.tcl flow/common/sram_clock.tcl
@@ -59,7 +60,7 @@ $$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/4_scan_replace,$(BUILD)/$(1)/
 $(BUILD)/$(1)/4_scan_replace.odb: $(BUILD)/$(1)/stamps/4_scan_replace
 	$$(call layout_stage,$(1),4_scan_replace)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/5_global_place,$(BUILD)/$(1)/4_scan_replace.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) flow/common/5_global_place.tcl))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/stamps/5_global_place,$(BUILD)/$(1)/4_scan_replace.odb $$($(1)_COMMON) $$($(1)_SDC_FILES) $$($(1)_PLACE_INPUTS)))
 $(BUILD)/$(1)/5_global_place.odb: $(BUILD)/$(1)/stamps/5_global_place
 	$$(call layout_stage,$(1),5_global_place)
 

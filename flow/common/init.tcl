@@ -51,6 +51,7 @@ set hold_repair_options {}
 set sram_hold_cell {}
 set balanced_clocks {}
 set limit_repair_rounds 3
+set place_steps {}
 set repair_steps {}
 source flow/$level/settings.tcl
 

@@ -43,6 +43,10 @@ pur_top_STITCH_INPUTS := rtl/pur_pkg.sv flow/pur_top/6_scan_stitch.tcl flow/comm
 pur_top_CTS_SCRIPT := ../pur_top/9_cts
 pur_top_CTS_INPUTS := flow/common/sram_clock.tcl flow/common/clock_balance.tcl flow/pur_top/block_diodes.tcl flow/pur_top/9_cts.tcl
 
+# Take cells that global placement left over the partition column to its
+# east edge
+pur_top_PLACE_INPUTS := flow/common/5_global_place.tcl flow/pur_top/column_cells.tcl
+
 # Tie the top's constant inputs beside their loads ahead of the repair
 pur_top_REPAIR_INPUTS := flow/common/7_repair.tcl flow/pur_top/tie_cells.tcl
 

@@ -64,6 +64,7 @@ set flow_max_transition 0.55
 set place_density 0.70
 set place_seed 1
 set port_buffers 1
+set place_steps {flow/pur_top/column_cells.tcl}
 
 # Scan chains as the package declares them, the partitions' first
 set package_file [open rtl/pur_pkg.sv]
