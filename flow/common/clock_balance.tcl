@@ -228,6 +228,40 @@ proc remove_delay_cell {inst} {
     odb::dbNet_destroy $output
 }
 
+# Share the loads of a clock port's net among buffers of MASTER, at most
+# LIMIT loads each, where the tree builder left more than LIMIT on the port
+# itself. The delay cells of delay_clock_port take over the port's loads,
+# and unlike the port they are held to the fanout limit. The loads are taken
+# in order of position, so that each buffer serves one area beside it.
+proc split_port_net {port limit master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set loads [lmap iterm [[$port getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $limit} return
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set sorted [lsort -command {apply {{a b} {
+        lassign [[$a getInst] getLocation] ax ay
+        lassign [[$b getInst] getLocation] bx by
+        expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+    }}} $loads]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set pins [lmap iterm $group { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+        set x 0.0
+        set y 0.0
+        foreach iterm $group {
+            lassign [center [$iterm getBBox]] load_x load_y
+            set x [expr {$x + $load_x / [llength $group] / $dbu}]
+            set y [expr {$y + $load_y / [llength $group] / $dbu}]
+        }
+        set_dont_touch [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
+            -buffer_name [$port getName]_split -net_name [$port getName]_split]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock balance: [llength $loads] loads of port [$port getName] shared among $groups buffers"
+}
+
 # Delay a clock at its port until its registers' mean comes within a margin of
 # the mean of clk, with the coarser cells first, a cell at a time beside the
 # port. A cell that would leave the clock later than the margin is taken out
@@ -238,6 +272,9 @@ proc delay_clock_port {clock margin cells most {estimate 1}} {
     set port [$block findBTerm $clock]
     lassign [center [$port getBBox]] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$estimate} {
+        split_port_net $port $::tree_cluster_size [lindex $::tree_buffers end]
+    }
     set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $clock slow]}]
     puts [format "clock balance: %s arrives %.3f ns before clk" $clock $gap]
     set count 0
