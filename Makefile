@@ -21,6 +21,7 @@ help:
 	@echo "make check-floorplan | test-check-floorplan | test-check-flow"
 	@echo "make flat-timing | scan-shift | reset-x | targets, and test-NAME of each"
 	@echo "make spectrum-crossings [CROSSINGS_DB=FILE] | hold-cells [HOLD_BUILD=FOLDER] | test-hold-cells"
+	@echo "make worst-ends [ENDS_LEVEL=LEVEL ENDS_SIGNOFF_DIR=FOLDER]"
 	@echo "make constant-nets [CONSTANT_BUILD=FOLDER] | test-constant-nets"
 	@echo "make pin-plan | pin-plan-eco | test-pin-plan | adc-pin-table"
 	@echo "make LEVEL-handoff | handoff | signoff | ci"
@@ -72,6 +73,18 @@ hold-cells: $(HOLD_BUILD)/pur_top/final.odb
 	HOLD_CELLS=$(BUILD)/hold_cells/$(notdir $(abspath $(HOLD_BUILD))).list $(PNR_RUN) scripts/hold_cells.tcl
 test-hold-cells: $(BUILD)/pur_group/final.odb $(BUILD)/pur_top/final.odb
 	PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) tests/hold_cells_test.sh
+
+# The worst setup ends of a routed level as the flow's and the sign-off's
+# extractions read them at the slow corner, after the level's sign-off run
+ENDS_LEVEL ?= pur_group
+ENDS_SIGNOFF_DIR ?= $(BUILD)/signoff/$(ENDS_LEVEL)
+.PHONY: worst-ends
+worst-ends: $(BUILD)/$(ENDS_LEVEL)/final.odb
+	mkdir -p $(BUILD)/worst_ends
+	LEVEL=$(ENDS_LEVEL) BUILD_DIR=$(BUILD)/$(ENDS_LEVEL) ENDS_COUNT=20 \
+	ENDS_FLOW_SPEF=$(BUILD)/$(ENDS_LEVEL)/parasitics/final_slow.spef \
+	ENDS_SIGNOFF_SPEF=$(ENDS_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	ENDS_OUT=$(BUILD)/worst_ends/$(ENDS_LEVEL).txt $(PNR_RUN) scripts/worst_ends.tcl
 
 # The top's constant nets (tie cells, their loads and wire, no buffers), on the
 # routed top of this build or of another build folder named by CONSTANT_BUILD
