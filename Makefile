@@ -119,6 +119,7 @@ include tools/targets.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
 include scripts/gatesim.mk
+include scripts/random_start.mk
 include scripts/handoff.mk
 include scripts/signoff.mk
 include scripts/ci.mk

@@ -29,6 +29,7 @@ ci-checks: ci-flow
 	$(MAKE) scan-shift
 	$(MAKE) reset-x
 	$(MAKE) registers-x
+	$(MAKE) random-start
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-check-flow
 	$(MAKE) test-scan-shift
@@ -39,6 +40,7 @@ ci-checks: ci-flow
 	$(MAKE) test-hold-cells
 	$(MAKE) test-constant-nets
 	$(MAKE) test-pin-plan
+	$(MAKE) test-random-start
 
 # Each level's last netlist against the RTL
 ci-equiv: ci-flow

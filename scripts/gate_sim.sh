@@ -1,8 +1,15 @@
 #!/usr/bin/env bash
 # Gate-level scan shift, reset and register simulations
-# usage: gate_sim.sh scan|reset|registers LEVEL OUT NETLIST... [-- PLUSARGS]
+# usage: gate_sim.sh [--list] scan|reset|registers LEVEL OUT NETLIST... [-- PLUSARGS]
 
 set -u -o pipefail
+# With --list the script writes the file list and the bench's arguments
+# (OUT/files.f, OUT/run.args) and simulates nothing
+list=0
+if [ "${1:-}" = --list ]; then
+    list=1
+    shift
+fi
 check=$1
 level=$2
 out=$3
@@ -33,25 +40,31 @@ case $level in
     pur_top|pur_top_eco) module=pur_top; count=SCAN_CHAINS; define=+define+LEVEL_TOP ;;
     *) echo "gate_sim: unknown level '$level'"; exit 2 ;;
 esac
+[ $list -eq 1 ] && name="$name file list"
 if [ "$check" = registers ] && [ "$module" != pur_top ]; then
     echo "gate_sim: the registers check runs at the top only"
     exit 2
 fi
 
 # The registers check runs the level's own bench, as its design file names
-# it with its files and first clock period, from X
+# it with its files and first clock period, from X. The late change's design
+# files name its sources in the default build folder, so a path under build/
+# is read from BUILD.
 if [ "$check" = registers ]; then
     design=designs/$level.json
-    if ! bench_setup=$($python -c '
-import json, sys
+    if ! bench_setup=$(BUILD=${BUILD:-build} $python -c '
+import json, os, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
+build = os.environ["BUILD"].rstrip("/")
+def place(path):
+    return build + path[5:] if path.startswith("build/") else path
 print(bench["top"])
 print("+period_ns=%s" % design["clocks"][0]["period_ns"])
 for folder in bench["inc"]:
-    print("+incdir+" + folder)
+    print("+incdir+" + place(folder))
 for file in bench["files"]:
-    print(file)
+    print(place(file))
 ' "$design"); then
         echo "gate_sim: can't read the bench of $design"
         exit 2
@@ -72,7 +85,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Refuse to run without the simulator or a netlist
-if [ -z "${SIM_RUN:-}" ]; then
+if [ $list -eq 0 ] && [ -z "${SIM_RUN:-}" ]; then
     echo "gate_sim: SIM_RUN must name the simulator's command (make sets it from tools/sim.mk)"
     finish fail
 fi
@@ -126,6 +139,13 @@ fi
     [ -n "$define" ] && echo "$define"
     printf '%s\n' "${bench_files[@]}"
 } > "$out/files.f"
+
+# Stop at the lists when asked
+if [ $list -eq 1 ]; then
+    printf '%s\n' --top "$bench" "${plusargs[@]}" > "$out/run.args"
+    echo "$name: $level, $out/files.f and $out/run.args"
+    exit 0
+fi
 
 # Simulate
 echo "$name: simulating $level (${netlists[*]})"

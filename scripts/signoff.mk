@@ -3,8 +3,9 @@
 SIGNOFF_CORES ?= 4
 
 # The project's own checks, which the sign-off command does not make
-OWN_CHECKS := flat-timing scan-shift reset-x registers-x constant-nets pin-plan targets \
-	flat-timing-eco scan-shift-eco reset-x-eco registers-x-eco targets-eco eco-top-unchanged pin-plan-eco
+OWN_CHECKS := flat-timing scan-shift reset-x registers-x random-start random-start-gates constant-nets pin-plan targets \
+	flat-timing-eco scan-shift-eco reset-x-eco registers-x-eco random-start-eco random-start-gates-eco targets-eco \
+	eco-top-unchanged pin-plan-eco
 
 .PHONY: handoff signoff
 handoff: pur_group-handoff pur_top-handoff pur_group_eco-handoff pur_top_eco-handoff
