@@ -24,7 +24,7 @@ puts "edit: [$south getName] turned to R0"
 
 # Move an ADC pin to the east edge
 set die [$block getDieArea]
-place_pin -pin_name adc_valid -layer $pin_layer_h \
+place_pin -pin_name adc_valid -layer Metal3 \
     -location [list [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu) - 20}]] -force_to_die_boundary
 puts "edit: adc_valid moved east"
 
