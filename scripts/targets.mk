@@ -78,7 +78,7 @@ targets: $(TARGETS_INPUTS)
 	$(PYTHON) scripts/targets.py $(TARGETS_ARGS) | tee $(TARGETS_DIR)/targets.txt
 
 targets-eco: $(TARGETS_INPUTS_eco)
-	$(PYTHON) scripts/targets.py $(TARGETS_ARGS_eco) | tee $(TARGETS_DIR_eco)/targets.txt
+	$(PYTHON) scripts/targets.py $(TARGETS_ARGS_eco) --late-change | tee $(TARGETS_DIR_eco)/targets.txt
 
 # Each failure of the check on a faulty input
 test-targets: $(TARGETS_INPUTS)

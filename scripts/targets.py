@@ -25,6 +25,10 @@ IR_DROP_SUM_PCT = 3.0
 # register mean at every corner. Skew, insertion delay and the SRAM clock
 # advance have no bound and are reported only.
 OFFSET_BOUND_NS = 0.2
+# Kalemie-PUR implementation plan, The late change: the late change's
+# partitions keep their means 0.05 ns inside that bound, since the change
+# moves the partition's tree and the frozen top can't follow
+ECO_PARTITION_BOUND_NS = 0.15
 # Kalemie-PUR interface, Lane processing: the same latency in every lane
 LATENCY_LANES = 16
 
@@ -383,9 +387,10 @@ def check_clocks(args):
             if group != "partitions" or clock != "clk":
                 continue
             offset = time + inside - top_mean
+            bound = ECO_PARTITION_BOUND_NS if args.late_change else OFFSET_BOUND_NS
             record("clocks", f"{level} {corner}, {pin.split('/')[0]} registers in place less top registers (means)",
-                   f"{offset:+.3f} ns", f"within {OFFSET_BOUND_NS} ns",
-                   "pass" if abs(offset) <= OFFSET_BOUND_NS else "FAIL", "both levels")
+                   f"{offset:+.3f} ns", f"within {bound} ns",
+                   "pass" if abs(offset) <= bound else "FAIL", "both levels")
     for level in args.levels:
         for corner in args.corners:
             if (level, corner) not in measured:
@@ -568,6 +573,8 @@ def main():
     parser.add_argument("--ir", action="append", default=[], help="LEVEL=report.json of a sign-off run")
     parser.add_argument("--latency", help="log of the latency simulation")
     parser.add_argument("--partition", default="pur_group")
+    parser.add_argument("--late-change", action="store_true",
+                        help=f"hold the partitions' means in place to {ECO_PARTITION_BOUND_NS} ns")
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--levels", nargs="*", default=["pur_group", "pur_top"])
     parser.add_argument("--corners", nargs="*", default=["slow", "fast"])

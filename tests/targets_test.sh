@@ -83,6 +83,11 @@ ADC strip register mean less clk register mean: -0.322 ns
 u_group1 registers in place less top registers (means)" \
     --only clocks --arrivals build/targets/arrivals_pur_group_slow.txt build/targets/arrivals_pur_group_fast.txt \
     $cases/arrivals_offsets.txt build/targets/arrivals_pur_top_fast.txt
+# The late change's partitions in place, with u_group1 0.17 ns after the
+# top's mean: within the frozen build's 0.2 ns, not the late change's 0.15 ns
+expect_failures late_change "u_group1 registers in place less top registers (means): +0.170 ns" \
+    --only clocks --late-change --arrivals $cases/arrivals_late_group.txt build/targets/arrivals_pur_group_fast.txt \
+    $cases/arrivals_late_top.txt build/targets/arrivals_pur_top_fast.txt
 expect_failures ir_sum "ir: VDD drop, pur_group + pur_top: 1.450 + 1.600 = 3.050%" \
     --only ir --ir pur_group=$cases/ir_group.json --ir pur_top=$cases/ir_top.json
 expect_failures ir_missing "ir: pur_top static drop: no report" \
