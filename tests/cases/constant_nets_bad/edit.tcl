@@ -31,21 +31,23 @@ proc tie_of {net} {
 }
 
 # Tie net in the strip level with a partition, the one of fewest loads
-proc strip_net {y_min y_max} {
+proc strip_nets {y_min y_max} {
     set column_west [[[[ord::get_db_block] findInst u_group0] getBBox] xMin]
-    set found ""
+    set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {![string match tie_*_net [$net getName]]} continue
         lassign [[tie_of $net] getLocation] x y
         if {$x >= $column_west || $y < $y_min || $y > $y_max} continue
-        if {$found eq "" || [llength [$net getITerms]] < [llength [$found getITerms]]} {
-            set found $net
-        }
+        lappend found [list $net [llength [$net getITerms]]]
     }
-    if {$found eq ""} {
+    if {![llength $found]} {
         error "edit: no tie net in the strip between y $y_min and $y_max"
     }
-    return $found
+    return [lmap entry [lsort -integer -index 1 $found] { lindex $entry 0 }]
+}
+
+proc strip_net {y_min y_max} {
+    lindex [strip_nets $y_min $y_max] 0
 }
 
 switch $fault {
@@ -87,18 +89,21 @@ switch $fault {
     wire {
         # Run a Metal3 segment of a strip tie net over u_group1, its pins left in place
         set partition [[$block findInst u_group1] getBBox]
-        set net [strip_net [$partition yMin] [$partition yMax]]
-        set wire [$net getWire]
         set layer [[$db getTech] findLayer Metal3]
         set shapes [odb::dbWireShapeItr]
         set shape [odb::dbShape]
-        $shapes begin $wire
         set found 0
-        while {!$found && [$shapes next $shape]} {
-            set found [expr {![$shape isVia] && [$shape getTechLayer] eq $layer}]
+        foreach net [strip_nets [$partition yMin] [$partition yMax]] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            $shapes begin $wire
+            while {!$found && [$shapes next $shape]} {
+                set found [expr {![$shape isVia] && [$shape getTechLayer] eq $layer}]
+            }
+            if {$found} break
         }
         if {!$found} {
-            error "edit: [$net getName] has no Metal3 segment"
+            error "edit: no strip tie net beside u_group1 has a Metal3 segment"
         }
         set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
         set encoder [odb::dbWireEncoder]
