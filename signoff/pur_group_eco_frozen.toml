@@ -1,6 +1,6 @@
 # The late change's comparison with the frozen layout. Its exceptions are the
 # 18 gates that the patched netlist no longer uses, which were removed,
-# and the 23 cells that the change's repair resized, which were placed again.
+# and the 31 cells that the change's repair resized, which were placed again.
 # Written by scripts/frozen_except.py from the change's layout; make eco-frozen rewrites it.
 [frozen]
 start = "build/pur_group/final.def"
@@ -25,27 +25,35 @@ except = [
     "_16538_",
     "_16539_",
     "rebuffer2567",
+    "_08887_",
+    "_11087_",
     "_11094_",
-    "_15604_",
+    "_11720_",
+    "_15274_",
     "_15639_",
+    "_15770_",
+    "_16144_",
     "_16161_",
-    "clkbuf_leaf_38__00337_",
-    "g_lane[1].u_lane.u_fast.history[10][1]$_DFF_PP0_",
-    "g_lane[1].u_lane.u_fast.history[13][1]$_DFF_PP0_",
-    "rebuffer1567",
+    "fanout4968",
+    "g_lane[0].u_lane.u_fast.fast[17]$_DFF_PP0_",
+    "rebuffer1953",
     "rebuffer2069",
+    "rebuffer2147",
     "rebuffer2174",
-    "rebuffer2177",
-    "rebuffer2228",
-    "rebuffer2328",
-    "rebuffer2361",
+    "rebuffer2504",
+    "rebuffer2592",
     "rebuffer2965",
     "rebuffer2981",
-    "rebuffer3054",
     "rebuffer3104",
+    "rebuffer3458",
     "rebuffer5022",
+    "rebuffer5184",
+    "rebuffer5207",
     "rebuffer5693",
     "rebuffer581",
-    "remap5335",
+    "rebuffer6016",
+    "remap5337",
+    "remap5835",
     "remap6166",
+    "u_regs.address_q[1]$_DFF_PP0_",
 ]

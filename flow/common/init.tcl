@@ -190,8 +190,48 @@ proc constant_area {x y} {
 # Extract the routed wires for every corner, or for the one corner of a session that
 # loads only that corner. Where rc_scale gives a corner a factor, its capacitance is
 # scaled by it, as for the sign-off's minimum and maximum RC.
+# Resistance of each cut layer in the technology LEF, in ohms
+proc cut_resistances {} {
+    set channel [open $::tech_lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set cuts [dict create]
+    set layer ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set cut 0 }
+            TYPE { set cut [expr {$layer ne "" && [lindex $words 1] eq "CUT"}] }
+            RESISTANCE {
+                if {$layer ne "" && $cut && [string is double -strict [lindex $words 1]]} {
+                    dict set cuts $layer [lindex $words 1]
+                }
+            }
+            END { if {[lindex $words 1] eq $layer} { set layer "" } }
+        }
+    }
+    if {![dict size $cuts]} {
+        error "extract: no cut layer with a resistance in $::tech_lef"
+    }
+    return $cuts
+}
+
 proc extract_corners {{name extracted} {only ""}} {
+    # Extract with the cuts' resistance of the technology LEF. The platform's
+    # RC settings give the cuts a tenth of it for the estimates, and with
+    # those the extraction read long nets at half the sign-off's resistance,
+    # so three SRAM inputs switched in 0.34 ns in the flow and 0.67 ns at
+    # sign-off.
+    set saved {}
+    dict for {layer ohms} [cut_resistances] {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        lappend saved $tech_layer [$tech_layer getResistance]
+        $tech_layer setResistance $ohms
+    }
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    foreach {tech_layer ohms} $saved {
+        $tech_layer setResistance $ohms
+    }
     if {$::rc_scale eq ""} return
     file mkdir $::build_dir/parasitics
     set spef $::build_dir/parasitics/$name.spef
