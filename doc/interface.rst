@@ -112,12 +112,20 @@ Clocks and resets
 a single cycle of ``clk``, and no synchronizer stands between them.
 
 Each reset is taken through a two-stage synchronizer of its own clock,
-in assertion and in release, so a reset acts two to four cycles of its
-clock after the port changes and every reset change inside the block is
-launched by a clock edge. You must hold ``rst_n`` low for at least 16
+in assertion and in release, so every reset change inside the block is
+launched by a clock edge. A change of ``rst_n`` acts on the top's core
+logic at the second rising edge of ``clk`` after it, on the partitions at
+the fourth, and reaches the AXI slave by the sixth. A change of
+``aresetn`` acts on the AXI slave at the second rising edge of ``aclk``.
+Each of these comes one edge later where the port changes too close
+before an edge to be sampled at it. You must hold ``rst_n`` low for at least 16
 ``clk`` cycles and ``aresetn`` low for at least 8 ``aclk`` cycles
 (107 ns each). A shorter pulse may be missed or act on part of the logic.
-The derivation is in the plan, section *Resets*.
+The derivation is in the plan, section *Resets*. Both clocks must run
+while a reset is held. Every clock gate of the block passes the clock
+while its domain's reset is asserted, so every register has taken its
+reset value by the end of the minimum low time, whatever its state at
+power-up, also when the reset is low from power-up and never falls.
 
 .. list-table::
    :header-rows: 1

@@ -161,9 +161,12 @@ every cell before an SRAM input and most before the column's registers
 and the scan inputs (runs record *Hold cells and transitions*). The
 margin is 0.08 ns, since the sign-off's extraction read the fast
 corner's hold 0.04 to 0.06 ns lower than the flow's once the padding was
-gone. Every partition input is padded to 0.10 ns first, because the late
-change moves the hold constraints of a partition's ADC inputs by 0.03 ns
-or more, and the late change's top then needs no cell.
+gone. Every partition input is padded to 0.10 ns first, 0.02 ns above
+the margin, because the late change moves the hold constraints of the
+partition's inputs: in release 1.4 it moved ``u_group1/adc_data[31]``
+by 0.03 ns at the fast corner. In releases 1.4 and 1.5 the late change's
+top then needed no cell, and ``make eco-top-unchanged`` fails where a
+larger move makes it add one.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +178,8 @@ or more, and the late change's top then needs no cell.
      - 225, one for each input
      - the ADC budget's minimum of 0 ns against the strip at the mean
    * - partition ports
-     - up to 224, to keep 0.10 ns
+     - up to 228, one for each ADC input of the four partitions (56
+       sample bits and ``adc_valid`` each), to keep 0.10 ns
      - the partitions' minimum input delay of 0.1 ns, met by the strip at
        the mean, and the late change's margin
    * - SRAM inputs
@@ -215,6 +219,45 @@ through one register for each partition and enters the partition on its
 ``rst_n`` pin, where it is registered once more at the edge. In ``shift``
 mode ``test_mode`` holds both synchronizer outputs and the partition's
 edge register inactive, so that shifting never resets a flip-flop.
+
+Every clock gate passes the clock while its domain's reset is asserted:
+``pur_clock_gate`` takes the reset and opens when either the enable is
+high or the reset is low. The lane gates and the livetime counters' gates
+would otherwise stay shut through a reset, so the registers behind them
+would see no clock edge until after the release. In silicon their
+asynchronous reset acts on its level and clears them anyway. A
+simulation that starts every register at a random two-state value, with
+the reset low from time 0, sees no falling reset edge, though, and
+applies the reset only at a clock edge, so those registers kept their
+start values. This is why release 1.5 changed the RTL after the freeze.
+The sign-off's register run failed from start 1 at both tops on the
+layout of run 3 of runs record *Hold cells and transitions* (DEF
+b0237890), release 1.2's netlist fails starts 13 and 15, and the register
+run of release 1.4's RTL fails 17 of 200 random starts at the top level
+and 142 of 200 at the partition level (``make random-start`` with that
+RTL). The released layouts of releases 1.3 and 1.4 passed only because
+their registers' names drew good start values. With the gates open,
+``make random-start`` runs the register run from 200 random two-state
+starts with the reset low from time 0 at both levels, and every start
+passes. At the partition level only the partition's registers start at
+random, and the rest of the design starts at X in four states.
+
+At gate level the kit's flip-flop models apply a reset that is low from
+time 0 without a falling edge, so ``make random-start-gates`` and
+``make random-start-gates-eco`` (160 starts on each build's final
+netlists) pass on release 1.4's netlists as well and can't show this
+fault. The sign-off's own gate-level runs can.
+
+The reset term keeps its place in the gate's enable in every mode. In
+``shift`` the partition's edge register and the top's synchronizers are
+held inactive by ``test_mode``, so the term is 0 and ``scan_en`` on the
+gate's test input passes the clock. The term falls with the release of
+the flip-flops, since both come from the same reset net, and from the
+next edge on the gate follows its enable again. The release is timed by
+recovery and removal checks on the gated clocks as before, because the
+timing analysis never counted on the gate being shut.
+The reset registers themselves (the synchronizers and the partition's
+edge register) run on the free clock and have no reset of their own.
 
 .. list-table::
    :header-rows: 1
@@ -677,6 +720,36 @@ move with its reason. ``make pin-plan`` and ``make pin-plan-eco`` compare
 the name, edge, layer, center and shape of every pin of each build's
 routed top with the plan, and fail on a single difference.
 
+The partition's pins have a plan of their own (``flow/pur_group/pins.csv``),
+taken from the routed partition of release 1.4, because the top's ADC
+pins, its strip and the chip's integration all follow them. Its
+floorplan script places them in the same way and fails on a pin outside
+its interface's stretch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge and layer
+     - Stretch of edge
+   * - ``adc_data``, ``adc_valid``
+     - 57
+     - west, Metal3
+     - between the south and north SRAMs and their halos, y from 150.75 to
+       355.77 um
+   * - ``lane_*``
+     - 104
+     - east, Metal3
+     - the north half of the edge, from y = 253.26 um
+   * - ``cfg_*``, ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - 87
+     - east, Metal3
+     - the south half of the edge
+
+``make pin-plan`` and ``make pin-plan-eco`` compare each build's routed
+partition with this plan too.
+
 Constant inputs
 ~~~~~~~~~~~~~~~
 
@@ -814,7 +887,7 @@ transition, and almost nothing in the others:
      - 2.003 ns
      - 1.994 ns
 
-Those four stages carry 0.238 ns of the 0.242 ns by which the flow read
+Those four stages carry 0.232 ns of the 0.241 ns by which the flow read
 the data path slower. A load-bound stage takes about 0.9 times its
 output transition, so a stage held to 0.6 ns (9% of the period, and
 under the Liberty's table point at 0.64 ns) opens about 0.05 ns between
@@ -827,10 +900,15 @@ register pins 63 ps at the typical corner, as the sign-off measures
 them. The SRAM pins keep their own, lower limit of
 0.595 ns from their Liberty.
 
-The partition's frozen layout does not meet the limit: on the sign-off's
-extraction at the slow corner 790 of its pins switch slower than 0.6 ns,
-the slowest at 1.63 ns. Its constraints stay without the limit, so that
-its layout stays as it is, and the item stays open.
+The partition carries the same limit in both modes and the flow repairs
+it to 0.55 ns as well. Release 1.4's partition had 790 pins over 0.6 ns
+on the sign-off's extraction at the slow corner, the slowest at 1.63 ns.
+The partition's gap between the two readings does not come from slow
+stages, though. Its worst paths are deep adder chains of small cells
+whose transitions stay under 0.3 ns, and the flow reads each stage about
+0.004 ns slower than the sign-off, which is the scaling of the wire
+capacitance and not the transition. The limit therefore leaves that gap
+as it was (runs record *Partition respin*).
 
 Partition port budgets
 ----------------------
@@ -977,3 +1055,22 @@ and the top RTL is unchanged. The partition keeps whitespace from its 62%
 start for the new cells, which are placed and routed incrementally on the
 frozen database with outline, pins and SRAM placement kept, and
 ``lane_live`` reports the hold-off as dead time.
+
+The change adds 116 flip-flops, which the patched netlist joins to the
+root of their clock, the trunk or a lane clock gate's output. There they
+would be clocked about 0.4 ns before the frozen registers, and every path
+from or to them would lose or gain that much. The ECO stage therefore
+hangs each new flip-flop on the leaf net of the nearest frozen register
+with the same clock root, where that leaf has room under the fanout
+limit of 8 and its registers' box reaches the new one within 5 um.
+Otherwise it shares a copy of a nearby leaf buffer (at least
+``sg13g2_buf_4``) among up to 8 new flip-flops. The copy stands beside
+the buffer that it copies, on a feed net with room, so that no frozen
+net carries a far load. At the slow corner the new flip-flops are then
+clocked 1.406 to 1.589 ns after the partition's pin, and the frozen
+registers of the same layout 1.378 to 1.588 ns. The frozen build's own
+registers read 1.361 to 1.558 ns. The difference is the change's new and
+rerouted wires beside the unchanged tree, whose coupling adds
+capacitance to it (``clknet_0_clk`` keeps its wire and reads 0.162 pF
+instead of 0.151 pF), so the whole tree arrives about 0.03 ns later at
+the slow corner and 0.01 ns later at the fast one.
