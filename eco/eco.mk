@@ -48,9 +48,10 @@ $(pur_group_eco_DIR)/final.def $(pur_group_eco_DIR)/final.v: $(pur_group_eco_DIR
 # The top: its frozen routed layout with the patched partition's views
 pur_top_eco_DIR := $(BUILD)/pur_top_eco
 pur_top_eco_VIEWS := $(addprefix $(pur_group_eco_DIR)/pur_group,.lef _slow.lib _typ.lib _fast.lib _slow.latency _fast.latency)
-$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/layout,$(BUILD)/pur_top/final.odb $(BUILD)/pur_top/reports/12_final_slack.rpt $(pur_top_eco_VIEWS) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top.tcl eco/block_views.tcl eco/changes.tcl flow/common/clock_balance.tcl))
+$(eval $(call content_stamp,$(pur_top_eco_DIR)/stamps/layout,$(BUILD)/pur_top/final.odb $(BUILD)/pur_top/reports/12_final_slack.rpt $(pur_top_eco_VIEWS) $(addprefix $(BUILD)/pur_group/pur_group,_slow.latency _fast.latency) $(pur_top_COMMON) $(pur_top_SDC_FILES) eco/top.tcl eco/block_views.tcl eco/changes.tcl flow/common/clock_balance.tcl))
 $(pur_top_eco_DIR)/final.odb: $(pur_top_eco_DIR)/stamps/layout
 	$(call ECO_STEP,pur_top,pur_top_eco) ECO_FROZEN=$(BUILD)/pur_top/final.odb ECO_BLOCK_DIR=$(pur_group_eco_DIR) \
+	ECO_FROZEN_BLOCK_DIR=$(BUILD)/pur_group \
 	scripts/run_step.sh $(pur_top_eco_DIR) eco_layout $(PNR_RUN) eco/top.tcl
 $(pur_top_eco_DIR)/final.def $(pur_top_eco_DIR)/final.v: $(pur_top_eco_DIR)/final.odb
 

@@ -30,14 +30,20 @@ note_layout
 remove_fillers
 global_route -start_incremental
 source flow/common/clock_balance.tcl
-proc block_latency {name corner} {
-    set channel [open $::env(ECO_BLOCK_DIR)/${name}_$corner.latency]
+proc latency_in {dir name corner} {
+    set channel [open $dir/${name}_$corner.latency]
     set text [read $channel]
     close $channel
     if {![regexp {^clk ([0-9.]+)\s*$} $text -> latency]} {
-        error "eco: $::env(ECO_BLOCK_DIR)/${name}_$corner.latency holds no latency"
+        error "eco: $dir/${name}_$corner.latency holds no latency"
     }
     return $latency
+}
+proc block_latency {name corner} {
+    latency_in $::env(ECO_BLOCK_DIR) $name $corner
+}
+proc frozen_block_latency {name corner} {
+    latency_in $::env(ECO_FROZEN_BLOCK_DIR) $name $corner
 }
 # Only add delay: a cell taken out would change the frozen top's layout
 figure partition_delay_cells [balance_blocks $clock_delay_margin $block_clock_delay_cells $block_clock_delay_cells_max 0 0]
@@ -57,19 +63,34 @@ set frozen_report [file dirname $::env(ECO_FROZEN)]/reports/12_final_slack.rpt
 set channel [open $frozen_report]
 set floors $routed_margins
 set corners_read 0
+set hold_corner ""
 foreach line [split [read $channel] \n] {
-    if {[regexp {^\S+ setup (\S+) hold (\S+)$} $line -> setup hold]} {
+    if {[regexp {^(\S+) setup (\S+) hold (\S+)$} $line -> corner setup hold]} {
         incr corners_read
         dict set floors setup [expr {min([dict get $floors setup], $setup)}]
-        dict set floors hold [expr {min([dict get $floors hold], $hold)}]
+        if {$hold < [dict get $floors hold]} {
+            dict set floors hold $hold
+            set hold_corner $corner
+        }
     }
 }
 close $channel
 if {$corners_read != [llength $late_corners]} {
     error "eco: $frozen_report gives $corners_read corners, expected [llength $late_corners]"
 }
+
+# Lower the hold floor by what the change adds to the partition's latency at
+# the corner that set it. The partition's registers then take their clock
+# that much later, and the hold of the ends at its inputs falls with it,
+# which no cell of the unchanged top can give back short of changing it.
+if {$hold_corner ne ""} {
+    set latency_shift [expr {max(0.0, [block_latency pur_group $hold_corner] \
+        - [frozen_block_latency pur_group $hold_corner])}]
+    figure partition_latency_shift_$hold_corner [format %.3f $latency_shift]
+    dict set floors hold [expr {[dict get $floors hold] - $latency_shift}]
+}
 figure repair_floor_setup [dict get $floors setup]
-figure repair_floor_hold [dict get $floors hold]
+figure repair_floor_hold [format %.3f [dict get $floors hold]]
 repair_rounds $eco_repair_rounds $floors
 repair_eco_antennas
 
