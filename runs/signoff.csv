@@ -15,18 +15,18 @@ pur_group,timed_endpoints,11863
 pur_group,wire_length_um,721838
 pur_group_eco,bench_cycles,27860
 pur_group_eco,bench_events_per_kcycle,249.9
-pur_group_eco,cell_area_um2,273426
+pur_group_eco,cell_area_um2,278011
 pur_group_eco,core_area_um2,976445
 pur_group_eco,die_area_um2,996102
 pur_group_eco,excepted_endpoints,0
 pur_group_eco,exceptions,4
-pur_group_eco,hold_slack_ns,0.087168
+pur_group_eco,hold_slack_ns,0.092143
 pur_group_eco,period_ns,6.666
-pur_group_eco,power_mw,30.9113
-pur_group_eco,setup_slack_ns,0.113032
+pur_group_eco,power_mw,31.072
+pur_group_eco,setup_slack_ns,0.108079
 pur_group_eco,synth_cells,10944
 pur_group_eco,timed_endpoints,12443
-pur_group_eco,wire_length_um,850812
+pur_group_eco,wire_length_um,877119
 pur_top,bench_cycles,27860
 pur_top,bench_events_per_kcycle,249.9
 pur_top,cell_area_um2,1.03502e+06
