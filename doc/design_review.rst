@@ -671,3 +671,104 @@ exactly; the Liberty's table point, the SRAM pins' limit and the clock
 slew are as stated; and the tie step and the constant net check draw the
 same areas. The reviewer could not check the sign-off on release 1.4 or
 its routed layout.
+
+Partition respin review
+-----------------------
+
+Release 1.5's changes, the clock gates that open during reset, the
+partition's pin plan, the transition limit in the partition and the
+clocks of the late change's new flip-flops (plan, *Resets*, *Pins*,
+*Transition limit* and *The late change*; specification, *Clocks and
+resets*), were reviewed by reading the requirements and the changed plan
+and specification, with no part in the change. The reviewer also read
+the integration notes, both pin plans, the RTL of the gates and resets,
+the late change's patch and clock script, the partition's constraints and
+settings and the kit's Liberty, and applied the patch to a copy of the
+RTL. No layout, sign-off or simulation was run in the review. The
+reviewed plan gave the arrivals of the first layout of the release; the
+rows give the fix that followed and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S25-1
+     - The late change moves the partition's tree about 0.03 ns later at
+       the slow corner and the frozen top can't follow. A frozen
+       partition at +0.13 ns passes ``make targets`` (0.2 ns) and lands
+       at +0.16 ns in the change's build, past the 0.15 ns that the
+       change must keep. At +0.18 ns frozen, a top port register 0.3 ns
+       early stands 0.51 ns from the partition's mean.
+     - medium
+     - ``make targets-eco`` holds the change's partitions to 0.15 ns of
+       the top's mean at both corners, with a test case at +0.17 ns. The
+       frozen top's partitions stand at +0.006 to +0.101 ns at the slow
+       corner and +0.009 to +0.074 ns at the fast one, so the change's
+       shift of 0.036 and 0.013 ns leaves them inside it.
+     - ``make targets-eco`` in the release run; ``make test-targets``
+   * - S25-2
+     - The integration notes gave the frozen partition's mean register
+       latency as 1.187 ns at the slow corner, below the 1.361 ns at
+       which the plan put its earliest register, without saying that
+       the two count from different starts. Their late change figures
+       and flat timing table came from earlier releases.
+     - medium
+     - The notes give both figures of release 1.5: the views' latency
+       from the pin with an ideal edge, which the top's balancing uses,
+       and the arrivals from the pin's first cells with the constraints'
+       driving cell, which the checks use. The late change's and flat
+       timing figures come from the release run.
+     - the release run's views and ``make targets``, ``flat-timing``
+   * - S25-3
+     - The specification said a reset acts two to four cycles after the
+       port changes. A fall at 6.0 ns clears the top at edge 2, 1.1
+       cycles later, and a fall that misses edge 1 clears the partitions
+       at edge 5.
+     - low
+     - The specification gives each level's edge (top 2, partitions 4,
+       the AXI slave by 6, ``aresetn`` 2) and one edge more where the
+       port changes too close before an edge.
+     - bench run ``resets`` on the RTL and both netlists
+   * - S25-4
+     - The partition inputs are padded to 0.10 ns against a margin of
+       0.08 ns, so they absorb 0.02 ns, while the plan said that the
+       late change moves their hold by 0.03 ns or more and that its top
+       then needs no cell.
+     - low
+     - The plan gives the measured move (0.03 ns on one input in release
+       1.4) and says that ``make eco-top-unchanged`` fails where a larger
+       move makes the change's top add a cell.
+     - ``make eco-top-unchanged`` in the release run
+   * - S25-5
+     - The hold cell table allowed up to 224 cells at the partition
+       ports, but the partitions have 228 ADC inputs (444 inputs in
+       all).
+     - low
+     - 228, one for each ADC input, with ``adc_valid`` counted.
+     - ``make hold-cells``
+   * - S25-6
+     - In the transition table the four slow stages add up to 0.232 ns
+       and the path to 0.241 ns, not 0.238 and 0.242 ns.
+     - low
+     - Figures corrected. The conclusion stands.
+     - the plan's table
+
+The reviewer worked the reset's assertion, release and shift through
+edge by edge and found no fault: the gate's latch takes the reset term
+only while the clock is low, so the term can't cut a clock pulse; every
+gated register takes its clear from the same net as its gate's reset
+term; ``test_mode`` holds the term at 0 in shift; the reset registers
+run on free clocks; and the AXI domain has no gate. All 248 partition
+pins lie in their stretches, every top ADC pin lies within 5 nm of the
+partition pin that its strip register drives, in the mirrored groups
+too, and the integration notes' table matches both plans. The flow's
+0.55 ns target stays under the SRAMs' 0.595 ns with the 5% gap between
+the extractions, and none of the new flip-flops is a port register. The
+reviewer did not check the new flip-flops' arrivals at the fast corner,
+the partition's clock tree transitions or the per-partition offsets of
+release 1.5, which the reviewed plan did not give.

@@ -39,15 +39,19 @@ The block times every path between ``clk`` and ``aclk`` as a single
 must not treat them as asynchronous. In ``shift`` both run at 25 MHz.
 
 Each partition's clock pin is driven by the top's tree, which delays it
-so that the partition's registers are clocked with the top's: the mean
-clock arrival at the partition's registers, measured from its ``clk`` pin,
-is 1.187 ns at the slow corner and 0.476 ns at the fast corner in the
-frozen build (1.225 and 0.489 ns in the ECO build; the views sessions of
-the release run, runs record *Release*), and the register means
-of each partition in place, of ``aclk`` and of the ADC strip stay within
-0.2 ns of the top's ``clk`` register mean (plan, *Clocks*). The chip sees
-only the top's ``clk`` and ``aclk`` pins; it needs no clock inside the
-block.
+so that the partition's registers are clocked with the top's. The mean
+clock arrival at the partition's registers, measured from its ``clk`` pin
+with an ideal edge as the timing views give it, is 1.288 ns at the slow
+corner and 0.532 ns at the fast corner in the frozen build (1.321 and
+0.545 ns in the ECO build; release 1.5's views sessions, runs record
+*Release*). The top's tree balances to these figures. ``make targets``
+measures the same registers from the first cells behind the pin with the
+constraints' ``sg13g2_buf_4`` driving it, whose slower edge makes them
+1.346 and 0.538 ns (frozen), and with that measure the register means of
+each partition in place, of ``aclk`` and of the ADC strip stay within
+0.2 ns of the top's ``clk`` register mean, and the ECO build's partitions
+within 0.15 ns (plan, *Clocks* and *The late change*). The chip sees only
+the top's ``clk`` and ``aclk`` pins; it needs no clock inside the block.
 
 Resets
 ------
@@ -174,7 +178,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the clean ``make signoff`` of release 1.3 (README, runs record
+Figures of the clean ``make signoff`` of release 1.5 (README, runs record
 *Release*):
 
 .. list-table::
@@ -187,31 +191,33 @@ Figures of the clean ``make signoff`` of release 1.3 (README, runs record
      - Register clock arrival, top / partitions (min / mean / max)
    * - frozen
      - ``func`` slow
-     - +0.033 ns
-     - +0.217 ns
-     - 2.863 / 3.026 / 3.208, 2.962 / 3.074 / 3.218 ns
+     - +0.043 ns
+     - +0.235 ns
+     - 2.660 / 2.863 / 3.003, 2.752 / 2.906 / 3.047 ns
    * - frozen
      - ``func`` fast
-     - +2.162 ns
-     - +0.077 ns
-     - 1.061 / 1.122 / 1.179, 1.106 / 1.150 / 1.198 ns
+     - +2.196 ns
+     - +0.030 ns
+     - 1.015 / 1.095 / 1.142, 1.056 / 1.146 / 1.225 ns
    * - ECO
      - ``func`` slow
-     - +0.047 ns
-     - +0.191 ns
-     - 2.863 / 3.026 / 3.208, 2.571 / 3.116 / 3.326 ns
+     - +0.027 ns
+     - +0.215 ns
+     - 2.660 / 2.863 / 3.003, 2.773 / 2.942 / 3.084 ns
    * - ECO
      - ``func`` fast
-     - +2.154 ns
-     - +0.077 ns
-     - 1.061 / 1.122 / 1.179, 0.945 / 1.164 / 1.233 ns
+     - +2.187 ns
+     - +0.048 ns
+     - 1.015 / 1.095 / 1.142, 1.067 / 1.159 / 1.242 ns
 
-In ``shift`` both builds have at least +6.13 ns of setup and +0.077 ns of
+In ``shift`` both builds have at least +6.13 ns of setup and +0.030 ns of
 hold. No endpoint is unconstrained in any session. The paths that cross
-between the levels have at least +1.176 ns of setup and +0.128 ns of
-hold. The flat figures use the
-flow's extraction, which reads the partition's worst path about 0.07 ns
-slower than the sign-off's.
+between the levels have at least +2.515 ns of setup and +0.074 ns of
+hold. The frozen build's worst hold is the event port's output
+``evt_data[29]``, whose budget counts from the mean clock arrival of all
+registers in the flat netlist, the partitions' included. The flat
+figures use the flow's extraction, which reads the partition's worst path
+about 0.07 ns slower than the sign-off's.
 
 Differences between the builds
 ------------------------------
@@ -234,12 +240,13 @@ Differences between the builds
      - same (each level's sign-off ``[frozen]`` check)
    * - partition layout
      - the closed layout
-     - 794 cells added, 20 removed, 118 resized, 36 placed again, 1,708
-       nets routed again; every other cell locked in place (runs record
-       *Late change*)
+     - 1,068 cells added, 18 removed, 236 resized, 31 placed again,
+       2,231 nets routed again; every other cell locked in place; the
+       116 new flip-flops clocked from leaves of the frozen tree (runs
+       record *Partition respin*)
    * - partition clock latency, slow / fast
-     - 1.187 / 0.476 ns
-     - 1.225 / 0.489 ns; the top's tree needed no change for it
+     - 1.288 / 0.532 ns
+     - 1.321 / 0.545 ns; the top's tree needed no change for it
    * - top layout
      - the closed layout
      - the same layout to the byte; its GDS holds the ECO partition

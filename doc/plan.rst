@@ -905,10 +905,17 @@ it to 0.55 ns as well. Release 1.4's partition had 790 pins over 0.6 ns
 on the sign-off's extraction at the slow corner, the slowest at 1.63 ns.
 The partition's gap between the two readings does not come from slow
 stages, though. Its worst paths are deep adder chains of small cells
-whose transitions stay under 0.3 ns, and the flow reads each stage about
-0.004 ns slower than the sign-off, which is the scaling of the wire
-capacitance and not the transition. The limit therefore leaves that gap
-as it was (runs record *Partition respin*).
+whose transitions stay under 0.3 ns, and the flow reads each stage 0.001
+to 0.007 ns slower than the sign-off, because its extraction reads the
+same wires with about 4% more capacitance (median over the partition's
+nets above 5 fF). The limit therefore leaves that gap as it was (runs
+record *Partition respin*).
+
+The flow's extraction now takes the cuts' resistance from the technology
+LEF, as the sign-off's does. It had extracted with the tenth of it that
+the platform's RC settings give the estimates, and read long nets at half the sign-off's
+resistance, so a net that the flow read at 0.34 ns switched in 0.67 ns at
+sign-off, over an SRAM input's own limit.
 
 Partition port budgets
 ----------------------
@@ -1067,10 +1074,19 @@ Otherwise it shares a copy of a nearby leaf buffer (at least
 ``sg13g2_buf_4``) among up to 8 new flip-flops. The copy stands beside
 the buffer that it copies, on a feed net with room, so that no frozen
 net carries a far load. At the slow corner the new flip-flops are then
-clocked 1.406 to 1.589 ns after the partition's pin, and the frozen
-registers of the same layout 1.378 to 1.588 ns. The frozen build's own
-registers read 1.361 to 1.558 ns. The difference is the change's new and
-rerouted wires beside the unchanged tree, whose coupling adds
-capacitance to it (``clknet_0_clk`` keeps its wire and reads 0.162 pF
-instead of 0.151 pF), so the whole tree arrives about 0.03 ns later at
-the slow corner and 0.01 ns later at the fast one.
+clocked 1.433 to 1.622 ns after the partition's pin, and the frozen
+registers of the same layout 1.408 to 1.620 ns, so the latest new
+flip-flop stands 0.002 ns after the latest frozen one. The frozen build's
+own registers read 1.385 to 1.583 ns, and the new flip-flops miss that
+range by 0.039 ns. The difference is the change's new and rerouted wires
+beside the unchanged tree, whose coupling adds capacitance to it
+(``clknet_0_clk`` keeps its wire and its loads and reads 0.162 pF instead
+of 0.151 pF), so the whole tree arrives later: the registers' mean by
+0.036 ns at the slow corner and 0.013 ns at the fast one. The frozen top
+can't follow, so ``make targets-eco`` holds the change's partitions to
+0.15 ns of the top's register mean, 0.05 ns inside the bound of *Clocks*.
+The same shift lowers the hold of the top's ends at the partition's
+inputs, by 0.012 ns at the fast corner. The change's top repairs only
+what falls under the frozen top's own final slack less that shift, so
+that it keeps the frozen top's layout to the byte; its worst such end
+reads +0.062 ns in the flow against that floor of +0.060 ns.
