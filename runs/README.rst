@@ -531,3 +531,73 @@ diagnosis.
      - 0
      - n/a
      - *Hold cells and transitions*
+   * - partition respin, first layout: pin plan, reset-open gates, transition limit
+     - pur_group
+     - final
+     - +0.029
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 646,928 (design area)
+     - *Partition respin*
+   * - top on the first respun partition
+     - pur_top
+     - final
+     - +0.193
+     - 0
+     - +0.081 (fast)
+     - 343
+     - 0
+     - n/a
+     - *Partition respin*
+   * - the same with cells over the column moved east
+     - pur_top
+     - final
+     - +0.307
+     - 0
+     - +0.079 (fast)
+     - 20
+     - 0
+     - n/a
+     - *Partition respin*
+   * - the same with aclk's port loads split
+     - pur_top
+     - final
+     - +0.519
+     - 0
+     - +0.076 (fast)
+     - 21
+     - 0
+     - n/a
+     - *Partition respin*
+   * - late change, new flip-flops on frozen leaves, attempts A to D
+     - pur_group_eco
+     - final
+     - +0.009 to +0.039
+     - 0
+     - +0.092 (fast)
+     - n/a
+     - 0
+     - n/a
+     - *Partition respin*
+   * - release 1.5: extraction with the LEF's cut resistance, sign-off
+     - pur_group
+     - GDS, sign-off
+     - +0.116 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0
+     - 261,988
+     - *Partition respin*, *Release*
+   * - release 1.5, sign-off
+     - pur_top
+     - GDS, sign-off
+     - +0.274 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 49
+     - 0
+     - 1,040,128
+     - *Partition respin*, *Release*
