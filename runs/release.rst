@@ -1,6 +1,142 @@
 Release
 =======
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 566f924, tagged ``v1.5``. It respins the
+partition (runs record *Partition respin*): its pins from a pin plan,
+its clock gates open during reset, its data nets held to the 0.6 ns
+transition limit, the late change's new flip-flops clocked from the
+frozen tree, and the flow's extraction with the cuts' resistance of the
+technology LEF. The top is built again on the new partition, with the
+livetime gates' reset term in its RTL and two changes to its flow (cells
+over the column moved east, a clock port's loads shared among buffers).
+One ``make signoff SIGNOFF_CORES=12`` ran on a fresh clone of 566f924
+with an empty ``build/`` and an empty home, with the end of an earlier
+run and the stricter antenna deck beside it for its first half. Exit 0
+after 3,226 s.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.043 ns, TNS 0.000, hold +0.235 ns, unconstrained 0, ...: pass
+   func fast: setup +2.196 ns, TNS 0.000, hold +0.030 ns, unconstrained 0, ...: pass
+   func slow: setup +0.027 ns, TNS 0.000, hold +0.215 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.187 ns, TNS 0.000, hold +0.048 ns, unconstrained 0, ...: pass   (ECO build)
+   registers from X: pur_top pass
+   registers from X: pur_top_eco pass
+   random start: pur_top rtl: 0 of 200 starts failed
+   random start: pur_group rtl: 0 of 200 starts failed
+   random start: pur_top gates: 0 of 160 starts failed
+   random start: pur_top_eco rtl: 0 of 200 starts failed
+   random start: pur_group_eco rtl: 0 of 200 starts failed
+   random start: pur_top_eco gates: 0 of 160 starts failed
+   pin plan: build/pur_top/final.def: 437 pins on their planned edge, layer and position: pass
+   pin plan: build/pur_group/final.def: 248 pins on their planned edge, layer and position: pass
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, d6847df460dd9cfd: pass
+   signoff: the command and the own checks ran clean
+
+Every level ran under the release bars, with the two rows of
+``signoff/pending`` in place (``top_global_route`` and
+``top_eco_frozen_layout``). DEF and GDS SHA-256: partition 661f7a89 and
+0eff539f, top d6847df4 and fc2256d0, ECO partition cb7acf05 and
+5f54a500, ECO top d6847df4 (the frozen top's DEF) and bda272e6. They equal
+the working build's, on which ``make antenna-strict`` and the figures of
+runs record *Partition respin* were taken. Synthesis gave the partition a new netlist (a52034e7)
+and the top another (fbe35c95); ``make pur_group-equiv`` and ``make
+pur_top-equiv`` proved both equal to the RTL (EQUIVALENT).
+
+An earlier run on commit 6cfc46f failed at the late change alone: the
+change's partition grew its wire 3.1%, over the record check's 2%, and
+the change's top added 15 hold cells at the partition inputs, which the
+partition's latency shift had moved under the frozen top's own final
+slack. Their rerouted nets left an SRAM address input at 1.05 ns, and
+the frozen comparison found 28 changes. The record was renewed and the
+change's top now lowers its hold floor by that shift (commits 1eaf041
+and 566f924). Its other levels and own checks passed, the frozen build's
+figures below are the same in both runs, and the two took 3,257 s and
+3,226 s side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - partition setup / hold, sign-off, frozen
+     - +0.102 / +0.090 ns
+     - +0.116 / +0.090 ns
+   * - partition setup / hold, sign-off, ECO
+     - +0.113 / +0.087 ns
+     - +0.108 / +0.092 ns
+   * - top setup / hold, sign-off, frozen
+     - +0.171 / +0.023 ns
+     - +0.274 / +0.056 ns
+   * - top setup / hold, sign-off, ECO
+     - +0.171 / +0.023 ns
+     - +0.274 / +0.056 ns
+   * - flat timing, frozen build, slow setup / fast hold
+     - +0.030 / +0.079 ns
+     - +0.043 / +0.030 ns
+   * - flat timing, ECO build
+     - +0.030 / +0.079 ns
+     - +0.027 / +0.048 ns
+   * - power, partition frozen / ECO
+     - 30.2 / 30.9 mW
+     - 30.4 / 31.1 mW
+   * - power, top frozen / ECO
+     - 185.6 / 188.3 mW
+     - 186.6 / 189.5 mW
+   * - IR drop, partition + top, VDD / VSS, frozen build
+     - 0.407 / 0.469%
+     - 0.385 / 0.425%
+   * - hold cells at the top (``make hold-cells``)
+     - 480
+     - 510
+   * - top global route, edges over capacity
+     - 12 by 12 tracks
+     - 49 by 56 tracks
+   * - cells placed, partition / top
+     - 14,440 / 55,437
+     - 15,065 / 55,948
+
+The figures that fell:
+
+- Flat hold: the flat session's worst hold is now the event port's
+  output ``evt_data[29]`` at +0.030 ns, against its minimum output delay
+  of 0, which there counts from the mean clock arrival of every register
+  of the flat netlist, the partitions' included. The top's own sign-off
+  reads its worst end at +0.056 ns elsewhere. In the ECO build, whose
+  partitions are clocked later, the same session reads +0.048 ns. The
+  path was not traced further.
+- Hold cells: 510 against 480. The partition inputs now take 101 pads
+  (49). That count follows the ADC strip's spread against the 0.10 ns
+  pad, and moved from 14 to 119 over release 1.4's three placements
+  (runs record *Hold cells and transitions*). The SRAM inputs take 4 (7)
+  and the others 114 (144).
+- Global route: 49 edges by 56 tracks, all in the event stack's upper
+  pair channel, where release 1.4 had 11 of its 12. The count follows the
+  placement of the cells around that channel (20 to 49 over this
+  release's layouts), and every edge has free tracks.
+
+``make antenna-strict`` on the working build's top (the same GDS,
+SHA-256 fc2256d0) found 0 markers, deck exit 0, after 1,313 s. It was not
+run on the ECO top's GDS in this release.
+
+The tool row ``top_eco_frozen_layout`` was tried again with sign-off
+1.6d and gave the same message. The row ``gatesim_reset_from_start``
+is closed: the sign-off's gate-level runs passed at all four levels, and
+with the gates open they no longer depend on the registers' start values.
+
+A rehearsal of ``.ci/run`` on a clean clone of the tag ``v1.5``
+(566f924), with an empty home and no other run beside it, printed "ci:
+every step passed" after 1,329 s (22 min 9 s).
+
 Release 1.4
 -----------
 
