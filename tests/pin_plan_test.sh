@@ -37,12 +37,18 @@ expect_fail() {
     fi
 }
 
+# A case passes when the check passes on the routed layout
+expect_pass() {
+    local name=$1 what=$2 def=$3
+    if check "$name" "$def"; then
+        pass "$what"
+    else
+        fail "$what, see $out/$name.log"
+    fi
+}
+
 echo "pin plan test: the routed top must pass"
-if check good "$good"; then
-    pass "routed top"
-else
-    fail "routed top, see $out/good.log"
-fi
+expect_pass good "routed top" "$good"
 
 echo "pin plan test: each faulty copy must fail"
 
@@ -93,11 +99,7 @@ expect_fail absent "can't read $out/absent.def" "$out/absent.def"
 echo "pin plan test: the routed partition must pass"
 level=pur_group
 plan=$group_plan
-if check group_good "$group_good"; then
-    pass "routed partition"
-else
-    fail "routed partition, see $out/group_good.log"
-fi
+expect_pass group_good "routed partition" "$group_good"
 
 echo "pin plan test: each faulty partition copy must fail"
 
