@@ -27,15 +27,14 @@ LEVEL_INTERFACES = {
         ("scan", r"scan_(in|out)\[\d+\]"),
     ],
 }
-INTERFACES = LEVEL_INTERFACES["pur_top"]
 
 
 class PlanError(Exception):
     pass
 
 
-def interface_of(name):
-    for interface, pattern in INTERFACES:
+def interface_of(name, level):
+    for interface, pattern in LEVEL_INTERFACES[level]:
         if re.fullmatch(pattern, name):
             return interface
     raise PlanError(f"pin {name} belongs to no interface")
@@ -87,7 +86,7 @@ def read_def_pins(path):
     return pins
 
 
-def read_plan(path):
+def read_plan(path, level):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -107,31 +106,32 @@ def read_plan(path):
             raise PlanError(f"{path}: row {number} has a position that is not a number")
         if name in plan:
             raise PlanError(f"{path}: pin {name} is planned twice")
-        if interface != interface_of(name):
-            raise PlanError(f"{path}: pin {name} is planned under {interface}, it belongs to {interface_of(name)}")
+        if interface != interface_of(name, level):
+            raise PlanError(f"{path}: pin {name} is planned under {interface}, it belongs to {interface_of(name, level)}")
         plan[name] = (edge, layer, x, y, width, height)
     return plan
 
 
 def write(arguments):
     pins = read_def_pins(arguments.def_file)
-    order = [interface for interface, _ in INTERFACES]
+    level = arguments.level
+    order = [interface for interface, _ in LEVEL_INTERFACES[level]]
     edges = ["west", "south", "north", "east"]
 
     def key(item):
         name, (edge, layer, x, y, width, height) = item
-        return (order.index(interface_of(name)), edges.index(edge), x, y)
+        return (order.index(interface_of(name, level)), edges.index(edge), x, y)
 
     print(f"# Pin plan of {arguments.level}, written by scripts/pin_plan.py from {arguments.source}.")
     print("# Positions are pin centers in microns, width and height the pin's shape.")
     print(",".join(FIELDS))
     for name, (edge, layer, x, y, width, height) in sorted(pins.items(), key=key):
-        print(f"{name},{interface_of(name)},{edge},{layer},{x:.3f},{y:.3f},{width:.3f},{height:.3f}")
+        print(f"{name},{interface_of(name, level)},{edge},{layer},{x:.3f},{y:.3f},{width:.3f},{height:.3f}")
     return 0
 
 
 def check(arguments):
-    plan = read_plan(arguments.plan)
+    plan = read_plan(arguments.plan, arguments.level)
     print(f"pin plan: {len(plan)} pins in {arguments.plan}")
     failed = 0
     for path in arguments.def_files:
@@ -162,7 +162,7 @@ def check(arguments):
 
 def adc_table(arguments):
     """The top's ADC pins along the west edge, lane by lane from the south"""
-    plan = read_plan(arguments.plan)
+    plan = read_plan(arguments.plan, arguments.level)
     lanes = {}
     for name, (edge, layer, x, y, width, height) in plan.items():
         match = re.fullmatch(r"adc_data\[(\d+)\]", name)
@@ -193,11 +193,6 @@ def adc_table(arguments):
     return 0
 
 
-def use_level(level):
-    global INTERFACES
-    INTERFACES = LEVEL_INTERFACES[level]
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -213,10 +208,9 @@ def main():
     table.add_argument("--plan", required=True)
     table.add_argument("--level", choices=["pur_top"], default="pur_top")
     arguments = parser.parse_args()
-    use_level(arguments.level)
-    commands = {"write": write, "check": check, "adc-table": adc_table}
+    actions = {"write": write, "check": check, "adc-table": adc_table}
     try:
-        return commands[arguments.command](arguments)
+        return actions[arguments.command](arguments)
     except PlanError as error:
         print(f"pin plan: FAIL, {error}")
         return 1
