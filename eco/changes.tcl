@@ -157,20 +157,28 @@ proc tree_root {net} {
     }
 }
 
+# The frozen flops, each with the net on its PIN, that net's tree root and its
+# place, and the new flops
+proc flops_by_root {pin} {
+    set frozen_flops {}
+    set new_flops {}
+    foreach inst [all_flops] {
+        if {[dict exists $::before [$inst getName]]} {
+            set net [[$inst findITerm $pin] getNet]
+            lappend frozen_flops [list $net [tree_root $net] {*}[$inst getLocation]]
+        } else {
+            lappend new_flops $inst
+        }
+    }
+    return [list $frozen_flops $new_flops]
+}
+
 # Hang each new flop's reset on the reset net of the nearest frozen flop that
 # has the same source. The patched netlist joined them to the trunk of the
 # reset tree, whose repair then lengthened the frozen flops' recovery paths.
 # Returns the number of resets moved.
 proc move_new_resets {} {
-    set frozen_flops {}
-    set new_flops {}
-    foreach inst [all_flops] {
-        if {[dict exists $::before [$inst getName]]} {
-            lappend frozen_flops [list $inst [tree_root [[$inst findITerm RESET_B] getNet]] {*}[$inst getLocation]]
-        } else {
-            lappend new_flops $inst
-        }
-    }
+    lassign [flops_by_root RESET_B] frozen_flops new_flops
     set moved 0
     foreach inst $new_flops {
         set pin [$inst findITerm RESET_B]
@@ -179,13 +187,13 @@ proc move_new_resets {} {
         lassign [$inst getLocation] x y
         set best ""
         foreach entry $frozen_flops {
-            lassign $entry other other_root other_x other_y
+            lassign $entry other_net other_root other_x other_y
             if {$other_root ne $root} continue
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other_net $distance] }
         }
         if {$best eq ""} continue
-        set target [[[lindex $best 0] findITerm RESET_B] getNet]
+        set target [lindex $best 0]
         if {$target eq $old_net} continue
         $pin disconnect
         $pin connect $target
@@ -208,16 +216,7 @@ proc move_new_resets {} {
 proc move_new_clocks {max_fanout buffer} {
     set block [ord::get_db_block]
     set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-    set frozen_flops {}
-    set new_flops {}
-    foreach inst [all_flops] {
-        set net [[$inst findITerm CLK] getNet]
-        if {[dict exists $::before [$inst getName]]} {
-            lappend frozen_flops [list $net [tree_root $net] {*}[$inst getLocation]]
-        } else {
-            lappend new_flops $inst
-        }
-    }
+    lassign [flops_by_root CLK] frozen_flops new_flops
     set moved 0
     set copies [dict create]
     set copy_count 0
@@ -263,35 +262,37 @@ proc move_new_clocks {max_fanout buffer} {
         }
 
         # Else share a copy of a leaf buffer whose feed has room
-        foreach leaf [expr {$target eq "" ? $ranked : {}}] {
-            set leaf_name [$leaf getName]
-            if {[dict exists $copies $leaf_name] && [lindex [dict get $copies $leaf_name] 1] < $max_fanout} {
-                lassign [dict get $copies $leaf_name] target count
-                dict set copies $leaf_name [list $target [expr {$count + 1}]]
+        if {$target eq ""} {
+            foreach leaf $ranked {
+                set leaf_name [$leaf getName]
+                if {[dict exists $copies $leaf_name] && [lindex [dict get $copies $leaf_name] 1] < $max_fanout} {
+                    lassign [dict get $copies $leaf_name] target count
+                    dict set copies $leaf_name [list $target [expr {$count + 1}]]
+                    break
+                }
+                set driver ""
+                foreach iterm [$leaf getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} continue
+                set feed [[$driver findITerm A] getNet]
+                set feed_loads [llength [lmap iterm [$feed getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+                if {$feed_loads >= $max_fanout} continue
+                incr copy_count
+                set master [$driver getMaster]
+                regexp {_(\d+)$} [$master getName] -> leaf_drive
+                regexp {_(\d+)$} $buffer -> copy_drive
+                if {$leaf_drive < $copy_drive} { set master [[ord::get_db] findMaster $buffer] }
+                set copy [odb::dbInst_create $block $master eco_clock_copy_$copy_count]
+                set target [odb::dbNet_create $block eco_clock_copy_net_$copy_count]
+                $target setSigType CLOCK
+                [$copy findITerm A] connect $feed
+                [$copy findITerm X] connect $target
+                $copy setLocation {*}[$driver getLocation]
+                $copy setPlacementStatus PLACED
+                dict set copies $leaf_name [list $target 1]
                 break
             }
-            set driver ""
-            foreach iterm [$leaf getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} continue
-            set feed [[$driver findITerm A] getNet]
-            set feed_loads [llength [lmap iterm [$feed getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-            if {$feed_loads >= $max_fanout} continue
-            incr copy_count
-            set master [$driver getMaster]
-            regexp {_(\d+)$} [$master getName] -> leaf_drive
-            regexp {_(\d+)$} $buffer -> copy_drive
-            if {$leaf_drive < $copy_drive} { set master [[ord::get_db] findMaster $buffer] }
-            set copy [odb::dbInst_create $block $master eco_clock_copy_$copy_count]
-            set target [odb::dbNet_create $block eco_clock_copy_net_$copy_count]
-            $target setSigType CLOCK
-            [$copy findITerm A] connect $feed
-            [$copy findITerm X] connect $target
-            $copy setLocation {*}[$driver getLocation]
-            $copy setPlacementStatus PLACED
-            dict set copies $leaf_name [list $target 1]
-            break
         }
         if {$target eq "" || $target eq $old_net} continue
         $pin disconnect
