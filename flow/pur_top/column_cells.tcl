@@ -1,7 +1,8 @@
 # Cells over the partition column
 
-# Global placement can leave a few cells over a partition, where no row is,
-# and legalizing then carries each to the nearest free row. West of the
+# Global placement leaves cells over the partitions, where no row is (252
+# on release 1.5's top), and legalizing then carries each to the nearest
+# free row. West of the
 # column's middle that is the ADC strip, up to 1 mm from the cell's logic,
 # and every net of the cell then runs round the column's end. Put such a
 # cell at the column's east edge, at its own height, before legalizing.
