@@ -187,9 +187,6 @@ proc constant_area {x y} {
     return strip_$nearest
 }
 
-# Extract the routed wires for every corner, or for the one corner of a session that
-# loads only that corner. Where rc_scale gives a corner a factor, its capacitance is
-# scaled by it, as for the sign-off's minimum and maximum RC.
 # Resistance of each cut layer in the technology LEF, in ohms
 proc cut_resistances {} {
     set channel [open $::tech_lef]
@@ -216,6 +213,9 @@ proc cut_resistances {} {
     return $cuts
 }
 
+# Extract the routed wires for every corner, or for the one corner of a session that
+# loads only that corner. Where rc_scale gives a corner a factor, its capacitance is
+# scaled by it, as for the sign-off's minimum and maximum RC.
 proc extract_corners {{name extracted} {only ""}} {
     # Extract with the cuts' resistance of the technology LEF. The platform's
     # RC settings give the cuts a tenth of it for the estimates, and with
