@@ -137,6 +137,18 @@ A rehearsal of ``.ci/run`` on a clean clone of the tag ``v1.5``
 (566f924), with an empty home and no other run beside it, printed "ci:
 every step passed" after 1,329 s (22 min 9 s).
 
+After the tag, commits 9ba6452, 675b697, 7b17cf8, f9f5e77 and 7cb1f1c
+mend scripts without changing what they do: the pin plan test shares its
+passing case between the levels, the pin plan script passes the level as
+an argument, the late change's reset and clock moves share one listing of
+the flops by tree root, and two comments are corrected. A rebuild of the
+working build after them gave the same DEF at every level of both builds
+(661f7a89, d6847df4, cb7acf05, d6847df4), ``make test-pin-plan`` made the
+same 9 assertions and both pin plans were written again byte for byte.
+A rehearsal of ``.ci/run`` on a clean clone of f9f5e77, with an empty
+home and a rebuild of the working build beside it for its first four
+minutes, printed "ci: every step passed" after 1,380 s.
+
 Release 1.4
 -----------
 
