@@ -32,10 +32,11 @@ module pur_event_pending
   // Align trigger time and tag with cycle 3
   // A trigger reaches cycle 3 ADC_STAGES + GROUP_LATENCY + 3 cycles after its
   // sample was on the ADC pins. The timestamp input lags by one cycle and the
-  // time register adds one more. The tag is the one in effect when the
-  // trigger reaches the top, where the livetime counters count it.
+  // time register adds one more. The livetime counters count a trigger from
+  // their input register at cycle 1, and the tag steps at the edge where they
+  // restart, so the tag at cycle 2 is the one of the trigger's interval.
   localparam int TIME_OFFSET = ADC_STAGES + GROUP_LATENCY + 1;
-  localparam int TAG_DELAY = 3;
+  localparam int TAG_DELAY = 1;
 
   logic [TS_W-1:0]  sample_time;
   logic [TAG_W-1:0] tag_delay [TAG_DELAY];
