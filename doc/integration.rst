@@ -31,12 +31,16 @@ Clocks
    * - ``aclk``
      - 13.332 ns
      - ``clk`` divided by two, rising edges on rising edges of ``clk``,
-       with no more skew between the two at the block's pins than the
-       setup uncertainty allows
+       with at most 0.05 ns of skew between the two at the block's pins
 
 The block times every path between ``clk`` and ``aclk`` as a single
 ``clk`` cycle, so the chip must deliver the two clocks phase-aligned and
-must not treat them as asynchronous. In ``shift`` both run at 25 MHz.
+must not treat them as asynchronous. The constraints create both clocks
+on their ports with one origin and no latency, and cover skew between
+them only by the hold uncertainty of 0.05 ns. A larger skew takes hold
+margin from the paths between the two, among them the acknowledge toggle
+that the AXI slave samples with no logic between. In ``shift`` both run
+at 25 MHz.
 
 Each partition's clock pin is driven by the top's tree, which delays it
 so that the partition's registers are clocked with the top's. The mean

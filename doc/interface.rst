@@ -144,6 +144,9 @@ power-up, also when the reset is low from power-up and never falls.
        holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low
        while the core domain is in reset, and an access that it accepted
        before the reset and has not answered is answered with SLVERR.
+       An event whose ``word0`` was taken before the reset acts never
+       sends its ``word1``, so the event port's receiver must be reset
+       with ``rst_n``.
    * - ``aresetn`` low, ``rst_n`` high
      - The AXI slave returns to idle with ``s_axi_bvalid`` and
        ``s_axi_rvalid`` low and the ready outputs low. An access that
@@ -167,8 +170,8 @@ The timestamp counter counts ``clk`` edges modulo 2^32. The first rising
 edge of ``clk`` at which ``rst_n`` is high after a core reset is edge 0.
 The timestamp of a sample is the number of the edge that captures it, so
 a sample on ``adc_data`` with ``adc_valid`` high in the cycle that ends
-with edge ``e`` has timestamp ``e``. Samples that arrive while the core
-reset is acting are ignored.
+with edge ``e`` has timestamp ``e``. Samples captured before edge 3 are
+ignored, since the partitions leave reset at edge 3, the fourth edge.
 
 Sample cadence
 --------------
@@ -250,9 +253,11 @@ and, if an event was open, first ends that one with ``lane_pileup`` at
 
 - gives ``lane_peak`` at sample ``t + offset``;
 - is vetoed if ``lane_veto`` arrives while it is open;
-- ends at sample ``t + 2k + g - 1`` with ``lane_accept`` if its trigger
-  was clean and it was not vetoed, and with ``lane_pileup`` otherwise,
-  unless a later trigger ended it first.
+- ends with ``lane_pileup`` at the lane's next trigger if that falls at
+  sample ``t + 1`` to ``t + 2k + g - 1``, the last one included;
+- else ends at sample ``t + 2k + g - 1`` with ``lane_accept`` if its
+  trigger was clean and it was not vetoed, and with ``lane_pileup`` if
+  not.
 
 So every trigger within ``2k + g - 1`` samples of an earlier one rejects
 both pulses, whether or not the earlier one had been accepted already.
@@ -263,9 +268,12 @@ Each lane presents its results to the top once per sample. ``lane_trig``,
 ``lane_peak``, ``lane_accept`` and ``lane_pileup`` are each high for
 exactly one core cycle per event. ``lane_trap`` holds ``P(n)`` and
 ``lane_live`` holds the lane's live state at ``n`` for the two cycles of
-sample ``n``, and a strobe for sample ``n`` comes with them. The results
-of the sample with timestamp ``e`` are loaded into the partition's output
-registers at edge ``e + 8``, in every lane of every partition.
+sample ``n``, and a strobe for sample ``n`` comes with them. While
+``adc_valid`` is low, ``lane_live`` keeps the state of the last sample,
+so ``LIVE`` counts the cycles of a gap that follows a live sample. The
+results of the sample with timestamp ``e`` are loaded into the
+partition's output registers at edge ``e + 8``, in every lane of every
+partition.
 
 Over-range hold-off (ECO build)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,8 +409,8 @@ usual loop latency.
 because the top sends every write to words 0x00 to 0x0F to all four
 partitions and every lane has the same ADC. A write through any group's
 window is loaded into all four partitions in the same cycle, and a read
-returns the addressed group's copy with bits 31:12 zero. ``HOLDOFF``
-takes every value and starts no fill, since the filters do not use it.
+returns the addressed group's copy. ``HOLDOFF`` takes every value and
+starts no fill, since the filters do not use it.
 
 Each over-range sample takes the value of ``HOLDOFF`` in effect when it
 reaches the partition. That is the new value when the sample is at the
@@ -491,7 +499,9 @@ when the trigger reaches the top, 10 cycles after its sample, and ``S(t + offset
 ``lane_peak``. It commits the event at ``lane_accept`` when the lane is a
 keeper and the event is not tainted, and drops it otherwise. A committed
 event goes to its group's event buffer, which holds 128 events, and to its
-group's spectrum queue.
+group's spectrum queue. An event counts among its buffer's 128 until the
+merge starts to send it. At most two events that have left their buffers
+wait in the merge's output stage, the one on the port among them.
 
 Each event leaves on ``evt_data`` as two words, first ``word0`` and then
 ``word1``, with no other word between them.
@@ -533,11 +543,14 @@ Spectrum
 
 The spectrum has 2048 bins of 32 bits. A committed event with sum ``S``
 increments bin 0 when ``S < 0``, else bin ``min(S >> SPECTRUM_CTRL.shift,
-2047)``. Bins saturate at 2^32 - 1. Committed events wait in a queue of
-``LANES`` entries for each group, and the queues are served in
-round-robin order of groups, one increment per four cycles at most. A
-committed event that finds its queue full is not counted in the spectrum
-and is counted in ``SPECTRUM_DROPS``. Events of one group enter its
+2047)``, with the ``shift`` in effect when the increment is served, not
+at its commit. Bins saturate at 2^32 - 1. No reset clears the bins, so
+they are undefined after power-up. Write 0 to every bin, or read each
+with ``read_clear`` set, before the first acquisition. Committed events
+wait in a queue of ``LANES`` entries for each group, and the queues are
+served in round-robin order of groups, one increment per four cycles at
+most. A committed event that finds its queue full is not counted in the
+spectrum and is counted in ``SPECTRUM_DROPS``. Events of one group enter its
 queue in the order of its event buffer, the lower lane first for commits
 in the same cycle. A legal setting allows at most 16 commits per ``2k +
 g`` samples, so without AXI accesses to the spectrum no queue overflows.
@@ -562,6 +575,11 @@ Addresses are byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``,
 word aligned, with bits 1:0 ignored. A write with ``s_axi_wstrb`` other
 than 4'hF changes nothing and is answered with SLVERR. Every other access
 is answered with OKAY. Unused addresses read as zero and ignore writes.
+Bits outside the fields that the tables list read as zero and are
+ignored by writes, and the checks on a ``FILTER`` write judge its fields
+alone. A write loads a top register, and drives the partitions'
+``cfg_*`` pins, at the third ``clk`` edge after the ``aclk`` edge of its
+AW and W handshake.
 Writes and reads are served one at a time. When a read and a write are
 offered in the same cycle, the write goes first. ``s_axi_awready`` and
 ``s_axi_wready`` rise together, only when both an address and data are
@@ -601,7 +619,7 @@ Top control and status
      - ``COINC``
      - RW
      - 2
-     - 2:0 ``W``; a written value above ``W_MAX`` is stored as ``W_MAX``
+     - 2:0 ``W``; a value above ``W_MAX`` in bits 2:0 is stored as ``W_MAX``
    * - 0x008
      - ``SPECTRUM_CTRL``
      - RW
@@ -621,7 +639,8 @@ Top control and status
      - ``EVENT_COUNT``
      - R
      - 0
-     - events sent on the event port, modulo 2^32
+     - events sent on the event port, modulo 2^32, each counted when its
+       ``word1`` is taken
    * - 0x020 + 4g
      - ``EVENT_DROPS[g]``
      - RW
@@ -659,10 +678,12 @@ Livetime
      - the snapshot of the counter at 0x400 + offset
 
 The counters are read only, reset to zero and wrap modulo 2^32. A write
-to ``INTERVAL`` acts in one core cycle: every counter is copied to its
-snapshot and restarts from zero with that cycle, and the tag steps by one
-modulo 64. An event carries the tag that was in effect when its trigger
-reached the top, the same interval in which ``TRIGGERS`` counted it.
+to ``INTERVAL`` acts in one core cycle, the one that begins at the edge
+at which the write is loaded (see `Registers`_): every counter is copied
+to its snapshot and restarts from zero with that cycle, and the tag steps
+by one modulo 64. An event carries the tag that was in effect when its
+trigger reached the top, the same interval in which ``TRIGGERS`` counted
+it.
 
 Partition window
 ~~~~~~~~~~~~~~~~

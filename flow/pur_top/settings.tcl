@@ -97,8 +97,9 @@ set tree_max_skew 0.15
 # Clock entries: clock, then the registers and gates that share one branch
 set clock_entries {clk u_livetime.*}
 set clock_entry_cell sg13g2_buf_8
-# Aim the SRAM clocks 0.7 ns ahead of the registers, so that about 0.5 ns is
-# left once routed, since the feed came out 0.15 to 0.25 ns later there
+# Aim the SRAM clocks 1.2 ns ahead of the registers' mean at the slow corner
+# (about 0.5 ns at the fast corner), so that the flip-flops' own clock-to-output
+# covers the data-in hold and the SRAM inputs need few delay cells
 set sram_clock_advance 1.2
 set sram_clock_buffer sg13g2_buf_4
 
