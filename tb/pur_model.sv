@@ -7,6 +7,8 @@ package pur_model_pkg;
   localparam int CHANNELS = GROUPS * LANES;
   localparam int W_MAX = 4;
   localparam int L_MAX = 512;
+  localparam int TOP_LATENCY = 10;
+  localparam int WRITE_LATENCY = 3;
   localparam int BINS = 2048;
   localparam int HISTORY = 256;
   localparam int NEVER = -1000000;
@@ -149,6 +151,10 @@ package pur_model_pkg;
     int unsigned snap_live[CHANNELS];
     int unsigned snap_samples;
 
+    // Arrival edges of recent triggers at the top
+    int unsigned arrival_edge[$];
+    int arrival_lane[$];
+
     // Trace of one lane for the self-test
     int trace_lane;
     longint trace_trap[$];
@@ -179,6 +185,8 @@ package pur_model_pkg;
       end
       sample_count = 0;
       snap_samples = 0;
+      arrival_edge.delete();
+      arrival_lane.delete();
       now_ts = 0;
       events.delete();
       commit_ts.delete();
@@ -229,8 +237,10 @@ package pur_model_pkg;
       return longint'(x_hist[lane][m % HISTORY]);
     endfunction
 
-    // Write through the AXI port, returns 1 when a fill starts
-    function bit write(int unsigned addr, int unsigned data, int unsigned strb, output bit slverr);
+    // Write through the AXI port, returns 1 when a fill starts. A write to
+    // INTERVAL acts at edge act, counted as timestamps are, or after the
+    // samples so far when act is negative.
+    function bit write(int unsigned addr, int unsigned data, int unsigned strb, output bit slverr, input longint act = -1);
       int unsigned word_addr;
       int group;
       int word;
@@ -247,7 +257,7 @@ package pur_model_pkg;
       end else if (word_addr == 32'h008) begin
         spectrum_word = data & 32'h10F;
       end else if (word_addr == 32'h00C) begin
-        interval();
+        interval(act);
       end else if (word_addr >= 32'h1000 && word_addr < 32'h2000) begin
         group = int'((word_addr - 32'h1000) >> 10);
         word = int'((word_addr >> 2) & 32'hFF);
@@ -335,13 +345,29 @@ package pur_model_pkg;
       return result;
     endfunction
 
-    // Start a new live interval
-    function void interval();
+    // Start a new live interval with the cycle after edge act. Triggers that
+    // reach the top after it were counted and tagged here before the write was
+    // known, so they move to the new interval and take its tag.
+    function void interval(longint act);
+      int unsigned late[CHANNELS];
+      for (int lane = 0; lane < CHANNELS; lane++)
+        late[lane] = 0;
+      if (act >= 0) begin
+        foreach (arrival_edge[i])
+          if (int'(arrival_edge[i] - word_t'(act)) > 0)
+            late[arrival_lane[i]]++;
+        for (int lane = 0; lane < CHANNELS; lane++)
+          if (ev_open[lane] && int'(ev_ts[lane] + TOP_LATENCY - word_t'(act)) > 0)
+            ev_tag[lane] = (ev_tag[lane] + 1) % 64;
+        foreach (events[i])
+          if (int'(events[i].ts + TOP_LATENCY - word_t'(act)) > 0)
+            events[i].tag = (events[i].tag + 1) % 64;
+      end
       for (int lane = 0; lane < CHANNELS; lane++) begin
-        snap_trig[lane] = trig_count[lane];
+        snap_trig[lane] = trig_count[lane] - late[lane];
         snap_accept[lane] = accept_count[lane];
         snap_live[lane] = live_count[lane];
-        trig_count[lane] = 0;
+        trig_count[lane] = late[lane];
         accept_count[lane] = 0;
         live_count[lane] = 0;
       end
@@ -406,6 +432,12 @@ package pur_model_pkg;
       now_ts = ts;
       filling = (n < window());
       idx = n % HISTORY;
+
+      // Forget triggers that reached the top more than L_MAX cycles ago
+      while (arrival_edge.size() != 0 && int'(ts - arrival_edge[0]) > L_MAX) begin
+        void'(arrival_edge.pop_front());
+        void'(arrival_lane.pop_front());
+      end
 
       // Run the filters
       for (int lane = 0; lane < CHANNELS; lane++) begin
@@ -574,6 +606,8 @@ package pur_model_pkg;
         if (trig_now[lane]) begin
           last_trig[lane] = n;
           trig_count[lane]++;
+          arrival_edge.push_back(ts + TOP_LATENCY);
+          arrival_lane.push_back(lane);
         end
         if (live_now[lane])
           live_count[lane]++;

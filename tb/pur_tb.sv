@@ -168,6 +168,7 @@ module pur_tb;
   bit have_last;
   int unsigned last_event_ts;
   int last_event_lane;
+  int last_event_tag;
   int received;
   int received_group[GROUPS];
   int lost_group[GROUPS];
@@ -181,8 +182,9 @@ module pur_tb;
   // Interval bookkeeping
   longint interval_edge[$];
 
-  // AXI cycle count
+  // AXI cycle count and the clk edge of the last AW and W handshake
   int aclk_count;
+  longint write_taken_edge;
 
   initial begin
     period_ns = 6.666;
@@ -207,6 +209,7 @@ module pur_tb;
     s_axi_arvalid = 0;
     s_axi_rready = 0;
     aclk_count = 0;
+    write_taken_edge = -1;
     test_name = "isolated";
     seed = 1;
     watchdog_cycles = 200000;
@@ -232,6 +235,7 @@ module pur_tb;
     have_last = 0;
     last_event_ts = 0;
     last_event_lane = 0;
+    last_event_tag = 0;
     received = 0;
     hold_valid = 0;
     hold_ready = 0;
@@ -331,6 +335,9 @@ module pur_tb;
       if (core_low_edges >= 5)
         started = 1;
     end
+    // Edge of the AW and W handshake, at an aclk edge
+    if (!aclk_phase && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+      write_taken_edge = edge_now;
     if (started && !finished) begin
       check_outputs();
       if (ts_valid)
@@ -403,6 +410,7 @@ module pur_tb;
     have_last = 1;
     last_event_ts = got.ts;
     last_event_lane = got.lane;
+    last_event_tag = got.tag;
 
     // Against the model
     if (model.events.size() == 0) begin
@@ -664,8 +672,19 @@ module pur_tb;
       logic [1:0] resp;
       bit done;
       bit slverr;
+      longint act;
+      write_taken_edge = -1;
       axi_write(addr[15:0], data, strb[3:0], 0, resp, done);
-      void'(model.write(addr, data, strb, slverr));
+
+      // Give the model the edge at which an INTERVAL write acts
+      act = -1;
+      if ((addr & 32'hFFFC) == 32'h00C && done) begin
+        if (write_taken_edge < ts_zero)
+          fail($sformatf("write %h: no AW and W handshake seen", addr));
+        else
+          act = write_taken_edge + WRITE_LATENCY - ts_zero;
+      end
+      void'(model.write(addr, data, strb, slverr, act));
       if (done && !slverr && write_latency < normal_write_latency)
         normal_write_latency = write_latency;
       if (!done)
