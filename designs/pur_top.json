@@ -79,7 +79,8 @@
       "+test=spectrum",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=workload"
+      "+test=workload",
+      "+test=interval"
     ]
   },
   "spec": "doc/interface.rst",

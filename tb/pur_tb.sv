@@ -923,6 +923,7 @@ module pur_tb;
         "resets": test_resets();
         "workload": test_workload();
         "filters": test_filters();
+        "interval": test_interval();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       $display("FIGURE cycles %0d", edge_now);

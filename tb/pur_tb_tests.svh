@@ -1417,3 +1417,150 @@
       check_snapshots("workload interval", 1);
       finish_checks(drain_limit());
     endtask
+
+    // One step in a quiet lane, with an INTERVAL write offset edges from its trigger's arrival at the top
+    task automatic interval_position(int lane, int offset, string phase, ref int splits[$], ref int in_new);
+      string where;
+      int at;
+      int last;
+      int old_tag;
+      int want_tag;
+      int events_before;
+      int unsigned ts;
+      int unsigned snap;
+      int unsigned count;
+      int unsigned elapsed;
+      longint opened;
+      longint taken;
+      longint arrival;
+      longint deadline;
+      real capture;
+      bit counted_new;
+      bit tagged_new;
+      where = $sformatf("handshake at arrival %0d, samples %s aclk edges", offset, phase);
+      if (offset > 0)
+        where = $sformatf("handshake at arrival +%0d, samples %s aclk edges", offset, phase);
+
+      // Open an interval of its own while the lane is quiet
+      reg_write(32'h00C, 0);
+      opened = write_taken_edge;
+      old_tag = model.tag;
+      events_before = received;
+
+      // Plan the step and start the write three aclk cycles before the handshake wanted, since the
+      // access offers it at the next aclk edge and the slave takes it two aclk cycles after that
+      last = stim.index - 1;
+      at = stim.index + 16;
+      pulse(at, lane, 400);
+      capture = index_time[last % TIME_RING] + 2.0 * (at - last) * period_ns;
+      while ($realtime < capture + (TOP_LATENCY + offset - 6) * period_ns - 0.1)
+        @(posedge aclk);
+      reg_write(32'h00C, 32'h5A5A_0000 + word_t'(offset + 32));
+      taken = write_taken_edge;
+      wait_index(at + 8);
+      ts = index_ts[at % TIME_RING];
+      arrival = ts_zero + longint'(ts) + TOP_LATENCY;
+      if (taken - arrival != longint'(offset))
+        fail($sformatf("bench: handshake at arrival %0d, wanted %s", taken - arrival, where));
+
+      // Read the counters of both intervals
+      reg_read(32'h540 + 4 * word_t'(lane), snap);
+      reg_read(32'h440 + 4 * word_t'(lane), count);
+      reg_read(32'h5C0, elapsed);
+      reg_check(32'h00C, $sformatf("INTERVAL, %s", where));
+      if (longint'(elapsed) != taken - opened)
+        fail($sformatf("%s: SNAP_REALTIME %0d, handshakes %0d cycles apart", where, elapsed, taken - opened));
+      if (snap != model.snap_trig[lane] || count != model.trig_count[lane])
+        fail($sformatf("%s: SNAP_TRIGGERS[%0d] %0d and TRIGGERS[%0d] %0d, model %0d and %0d", where, lane, snap, lane, count,
+                       model.snap_trig[lane], model.trig_count[lane]));
+      if (snap + count != 1)
+        fail($sformatf("%s: SNAP_TRIGGERS[%0d] %0d and TRIGGERS[%0d] %0d for one trigger", where, lane, snap, lane, count));
+      counted_new = (count == 1);
+
+      // Take the model's tag once the event is committed, then wait for it at the port
+      wait_index(at + model.window());
+      want_tag = -1;
+      foreach (model.events[i])
+        if (model.events[i].ts == ts && model.events[i].lane == lane)
+          want_tag = model.events[i].tag;
+      if (want_tag < 0)
+        fail($sformatf("%s: the model commits no event", where));
+      deadline = edge_now + drain_limit();
+      while (received == events_before && edge_now < deadline)
+        @(posedge clk);
+      if (received != events_before + 1 || last_event_ts != ts || last_event_lane != lane) begin
+        fail($sformatf("%s: %0d events, last ts %0d lane %0d, expected the step's at ts %0d", where, received - events_before,
+                       last_event_ts, last_event_lane, ts));
+        return;
+      end
+
+      // Compare the event's interval with the counters' and the model's
+      tagged_new = (last_event_tag == (old_tag + 1) % 64);
+      if (!tagged_new && last_event_tag != old_tag)
+        fail($sformatf("%s: tag %0d, neither %0d before the write nor the one after", where, last_event_tag, old_tag));
+      if (tagged_new != counted_new) begin
+        fail($sformatf("%s: TRIGGERS counts the trigger in the %s interval, its event carries tag %0d of the %s one", where,
+                       counted_new ? "new" : "old", last_event_tag, tagged_new ? "new" : "old"));
+        splits.push_back(offset);
+      end
+      if (last_event_tag != want_tag)
+        fail($sformatf("%s: tag %0d, model %0d", where, last_event_tag, want_tag));
+      if (counted_new)
+        in_new++;
+      $display("PROGRESS %0t: %s: counted in the %s interval, tag %0d after %0d", $time, where, counted_new ? "new" : "old",
+               last_event_tag, old_tag);
+    endtask
+
+    // INTERVAL written in every cycle from 14 edges before to 18 after a trigger's arrival, on both aclk phases
+    task automatic test_interval();
+      pur_segment seg;
+      int lane;
+      int in_new;
+      int splits[$];
+      int unsigned ts;
+      bit on_aclk;
+      bit first_on_aclk;
+      string phase;
+      string listed;
+
+      lane = 6;
+      seg = new("interval k12 g8", 12, 8, 16, 0, 0);
+      seg.spectrum = 4;
+      for (int l = 0; l < CHANNELS; l++)
+        seg.enable[l] = (l == lane);
+      seg.threshold[lane] = 32'h0014_0064;
+      reg_write(32'h8000 + 4 * word_t'(12 * 400 >> 4), 0);
+      configure(seg);
+      stream_budget = 1000000;
+      wait_index(stim.index + model.window() + 8);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        // Move the samples by one cycle against aclk for the second phase
+        if (pass == 1) begin
+          gap_once = 1;
+          wait_index(stim.index + 4);
+        end
+
+        // Samples take even or odd handshake offsets, since aclk rises at odd edges
+        ts = index_ts[(stim.index - 1) % TIME_RING];
+        on_aclk = ((ts_zero + longint'(ts)) % 2 == 1);
+        if (pass == 0)
+          first_on_aclk = on_aclk;
+        else if (on_aclk == first_on_aclk)
+          fail("bench: the gap left the samples in the same aclk phase");
+        phase = "between";
+        if (on_aclk)
+          phase = "on";
+        $display("PROGRESS %0t: samples %s aclk edges", $time, phase);
+        in_new = 0;
+        for (int offset = on_aclk ? -14 : -13; offset <= 18; offset += 2)
+          interval_position(lane, offset, phase, splits, in_new);
+        $display("PROGRESS %0t: samples %s aclk edges: %0d positions counted in the new interval", $time, phase, in_new);
+      end
+
+      listed = "";
+      foreach (splits[i])
+        listed = {listed, $sformatf(" %0d", splits[i])};
+      $display("PROGRESS %0t: counters and tag disagree at %0d offsets%s", $time, splits.size(), listed);
+      finish_checks(drain_limit());
+    endtask
