@@ -80,8 +80,7 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
       "+test=workload",
-      "+test=interval",
-      "+test=overrange_counters,overrange_restart,overrange_reset,overrange_edge"
+      "+test=interval,overrange_counters,overrange_restart,overrange_reset,overrange_edge"
     ]
   },
   "spec": "doc/interface.rst",

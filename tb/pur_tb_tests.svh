@@ -1530,6 +1530,7 @@
         seg.enable[l] = (l == lane);
       seg.threshold[lane] = 32'h0014_0064;
       reg_write(32'h8000 + 4 * word_t'(12 * 400 >> 4), 0);
+      levels(stim.index, 1000);
       configure(seg);
       stream_budget = 1000000;
       wait_index(stim.index + model.window() + 8);
