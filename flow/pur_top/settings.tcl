@@ -56,9 +56,10 @@ set tie_fanout 8
 set tie_span 40.0
 set repair_steps {flow/pur_top/tie_cells.tcl}
 
-# Repair transitions to 0.55 ns against the constraints' 0.6 ns, since the
-# sign-off's extraction read a routed net 5% slower than the flow's
-set flow_max_transition 0.55
+# Repair transitions to 0.53 ns against the SRAM inputs' 0.595 ns, since the
+# sign-off's extraction read a long net in a pair channel with 12% more
+# capacitance than the flow's, and its SRAM input 10% slower
+set flow_max_transition 0.53
 
 # Placement, with a buffer on every port that switches
 set place_density 0.70
