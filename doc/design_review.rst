@@ -215,9 +215,11 @@ T3 are in the specification. T4 has no fix, because a disabled lane gives
 no trigger in either build, and a lane that is disabled while a neighbor's
 event claims it leaves that event committed after any later pulse too, so
 the specification names the case as its exception. The four cases run as
-the parts of one ECO bench run,
-``+test=overrange_counters,overrange_restart,overrange_reset,overrange_edge``,
-which passes at both levels on the ECO build.
+the last four parts of one ECO bench run,
+``+test=interval,overrange_counters,overrange_restart,overrange_reset,overrange_edge``,
+which passes at both levels on the ECO build. Its first part is the
+frozen bench's ``interval`` run, since the sign-off takes twelve bench
+runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +256,7 @@ which passes at both levels on the ECO build.
      - Reword the row: the code starts a hold-off when the lane was not
        held at the sample before, and otherwise restarts the running
        hold-off without a trigger.
-     - ECO bench run ``overrange_counters,overrange_restart,...``, part
+     - ECO bench run ``interval,overrange_counters,...``, part
        ``overrange_restart``: codes at s and s + 1 give one ``lane_trig``,
        codes at the last held sample and at the first sample after it
        restart without one, since the sample before each was held, and a

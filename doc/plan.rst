@@ -892,16 +892,17 @@ the data path slower. A load-bound stage takes about 0.9 times its
 output transition, so a stage held to 0.6 ns (9% of the period, and
 under the Liberty's table point at 0.64 ns) opens about 0.05 ns between
 the two readings, and a path opens that much for each such stage. The
-flow repairs to 0.55 ns, because the sign-off's extraction read one
-routed net of run 3 (runs record *Hold cells and transitions*) at
-0.63 ns where the flow's read it at 0.60 ns. The clock tree stays below
-the limit too: its root nets reach 0.51 ns at the slow corner, and its
-register pins 63 ps at the typical corner, as the sign-off measures
-them. The SRAM pins keep their own, lower limit of
-0.595 ns from their Liberty.
+SRAM pins keep their own, lower limit of 0.595 ns from their Liberty.
+The flow repairs the top to 0.53 ns, because the sign-off's extraction
+reads a long net in a pair channel with up to 12% more capacitance than
+the flow's: one SRAM data pin that the flow read at 0.544 ns switched in
+0.598 ns at sign-off (runs record *Interval tag*). The clock tree stays
+below the limit too: its root nets reach 0.51 ns at the slow corner,
+and its register pins 63 ps at the typical corner, as the sign-off
+measures them.
 
-The partition carries the same limit in both modes and the flow repairs
-it to 0.55 ns as well. Release 1.4's partition had 790 pins over 0.6 ns
+The partition carries the same limit in both modes, and the flow
+repairs it to 0.55 ns. Release 1.4's partition had 790 pins over 0.6 ns
 on the sign-off's extraction at the slow corner, the slowest at 1.63 ns.
 The partition's gap between the two readings does not come from slow
 stages, though. Its worst paths are deep adder chains of small cells
