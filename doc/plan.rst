@@ -893,11 +893,13 @@ output transition, so a stage held to 0.6 ns (9% of the period, and
 under the Liberty's table point at 0.64 ns) opens about 0.05 ns between
 the two readings, and a path opens that much for each such stage. The
 SRAM pins keep their own, lower limit of 0.595 ns from their Liberty.
-The flow repairs the top to 0.53 ns, because the sign-off's extraction
-reads a long net in a pair channel with up to 12% more capacitance than
-the flow's: one SRAM data pin that the flow read at 0.544 ns switched in
-0.598 ns at sign-off (runs record *Interval tag*). The clock tree stays
-below the limit too: its root nets reach 0.51 ns at the slow corner,
+The flow repairs the top to 0.53 ns. Two layouts repaired to 0.55 ns
+left an event buffer's data input at 0.598 and 0.759 ns, read alike by
+the flow and the sign-off. That buffer's write-data registers were placed
+north of the macro while its pins face the pair channel to the south, so
+the router took the net round the macro's west end, and once routed the
+repair can only resize its driver (runs record *Interval tag*). The
+clock tree stays below the limit too: its root nets reach 0.51 ns at the slow corner,
 and its register pins 63 ps at the typical corner, as the sign-off
 measures them.
 
