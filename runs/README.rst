@@ -601,3 +601,33 @@ diagnosis.
      - 0
      - 1,040,128
      - *Partition respin*, *Release*
+   * - interval tag, run A: target 0.55 ns
+     - pur_top
+     - GDS; sign-off ``electrical`` failed on one SRAM input
+     - +0.401
+     - 0
+     - +0.081
+     - 8
+     - 0
+     - 1,032,817
+     - *Interval tag*
+   * - interval tag, run C: 0.55 ns and a repair on the global route
+     - pur_top
+     - detailed routing, 8 slew misses left
+     - +0.088
+     - 0
+     - +0.081
+     - 8
+     - 0
+     - 1,041,916
+     - *Interval tag*
+   * - interval tag, run B: target 0.53 ns
+     - pur_top
+     - GDS, sign-off
+     - +0.480 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 5
+     - 0
+     - 1,042,720
+     - *Interval tag*, *Release*
