@@ -897,8 +897,8 @@ The flow repairs the top to 0.53 ns. Two layouts repaired to 0.55 ns
 left an event buffer's data input at 0.598 and 0.759 ns, read alike by
 the flow and the sign-off. That buffer's write-data registers were placed
 north of the macro while its pins face the pair channel to the south, so
-the router took the net round the macro's west end, and once routed the
-repair can only resize its driver (runs record *Interval tag*). The
+the router took the net round the macro's west end, where the routed
+repair did not mend it (runs record *Interval tag*). The
 clock tree stays below the limit too: its root nets reach 0.51 ns at the slow corner,
 and its register pins 63 ps at the typical corner, as the sign-off
 measures them.

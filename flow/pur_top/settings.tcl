@@ -59,7 +59,7 @@ set repair_steps {flow/pur_top/tie_cells.tcl}
 # Repair transitions to 0.53 ns against the constraints' 0.6 ns and the SRAM
 # inputs' 0.595 ns. At 0.55 ns the top was twice left with an event buffer's
 # data input over 0.595 ns, on a net that the router took round the macro and
-# that the routed repair can only resize.
+# that the routed repair did not mend.
 set flow_max_transition 0.53
 
 # Placement, with a buffer on every port that switches
