@@ -182,7 +182,7 @@ Flat timing
 ``make flat-timing`` and ``make flat-timing-eco`` time the top's routed
 netlist with the four partitions' routed netlists in it, each level with
 its own extracted parasitics, one corner per session, in both modes.
-Figures of the clean ``make signoff`` of release 1.5 (README, runs record
+Figures of the clean ``make signoff`` of release 1.6 (README, runs record
 *Release*):
 
 .. list-table::
@@ -196,29 +196,29 @@ Figures of the clean ``make signoff`` of release 1.5 (README, runs record
    * - frozen
      - ``func`` slow
      - +0.043 ns
-     - +0.235 ns
-     - 2.660 / 2.863 / 3.003, 2.752 / 2.906 / 3.047 ns
+     - +0.222 ns
+     - 2.439 / 2.611 / 2.790, 2.596 / 2.711 / 2.829 ns
    * - frozen
      - ``func`` fast
-     - +2.196 ns
-     - +0.030 ns
-     - 1.015 / 1.095 / 1.142, 1.056 / 1.146 / 1.225 ns
+     - +2.058 ns
+     - +0.049 ns
+     - 0.935 / 1.014 / 1.068, 1.007 / 1.069 / 1.135 ns
    * - ECO
      - ``func`` slow
      - +0.027 ns
-     - +0.215 ns
-     - 2.660 / 2.863 / 3.003, 2.773 / 2.942 / 3.084 ns
+     - +0.205 ns
+     - 2.439 / 2.611 / 2.790, 2.618 / 2.746 / 2.866 ns
    * - ECO
      - ``func`` fast
-     - +2.187 ns
-     - +0.048 ns
-     - 1.015 / 1.095 / 1.142, 1.067 / 1.159 / 1.242 ns
+     - +2.054 ns
+     - +0.045 ns
+     - 0.935 / 1.014 / 1.068, 1.019 / 1.082 / 1.151 ns
 
-In ``shift`` both builds have at least +6.13 ns of setup and +0.030 ns of
+In ``shift`` both builds have at least +6.14 ns of setup and +0.045 ns of
 hold. No endpoint is unconstrained in any session. The paths that cross
-between the levels have at least +2.515 ns of setup and +0.074 ns of
+between the levels have at least +2.567 ns of setup and +0.093 ns of
 hold. The frozen build's worst hold is the event port's output
-``evt_data[29]``, whose budget counts from the mean clock arrival of all
+``evt_data[11]``, whose budget counts from the mean clock arrival of all
 registers in the flat netlist, the partitions' included. The flat
 figures use the flow's extraction, which reads the partition's worst path
 about 0.07 ns slower than the sign-off's.

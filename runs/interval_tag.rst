@@ -38,8 +38,8 @@ both equal the reference model. The model now applies an ``INTERVAL``
 write at the edge where it acts (third ``clk`` edge after the AW and W
 handshake, specification *Registers*) and moves the triggers that reach
 the top after that edge, ten cycles after their sample, into the new
-interval with their events' tags. The bench was written by another
-engineer than the mend's, from the specification. The late change's
+interval with their events' tags. The run was written from the
+specification by another author than the mend's. The late change's
 bench patch was rebased on it, and its combined run now starts with the
 interval run, since the sign-off takes twelve bench runs at most.
 
@@ -92,27 +92,28 @@ both top levels on one SRAM data pin::
    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_event_path.g_writer[3].u_writer.u_buffer.u_macro/A_DIN[25] 0.5981 ns (at most 0.5952)
 
 The flow had seen it. Its own extraction read the pin's rising edge at
-0.598 ns as well, and each of the three routed repair rounds logged it
-without a change::
+0.598 ns as well, and each of the three routed repair rounds left it
+unchanged, each reporting that it could not meet the limit at that
+driver (``tools/README.rst``, *Routed repair*)::
 
-   [WARNING RSZ-9430] The slew limit, less the margin, is still not met at 1 driver(s) or their loads, such as rebuffer14493/Y.
    detail route: 7 load, slew and fanout misses
 
 Event buffer 3's write-data register was placed about 200 um north of
 the macro, whose pins face the pair channel to the south, and it drives
 the pin through an inverter pair that the setup repair added north of
-the macro. The macro stands flush with the die's east
-edge, so the router took the net round its west end: 1,583 um of wire
-for a driver 150 um from the pin. A routed net can only be resized, and
-an ``sg13g2_inv_4`` was as far as that went. The other six misses were
-``aclk`` tree pins at 0.59 ns, under the constraints' 0.6 ns.
+the macro. The macro stands flush with the die's east edge, so the
+router took the net round its west end: 1,583 um of wire for a driver
+150 um from the pin. The routing stage's repair upsized the driver to an
+``sg13g2_inv_4``, and the three repair rounds after detailed routing
+changed nothing more. The other six misses were ``aclk`` tree pins at
+0.59 ns, under the constraints' 0.6 ns.
 
 An earlier reading of this failure blamed the gap between the two
 extractions (commit 120051c, which set the target to 0.53 ns). That was
 wrong: both read the net's capacitance within 0.5% and the pin within
 0.001 ns. Run C kept 0.55 ns and added a load and transition repair on
-the global route's wires, to buffer a detoured net while it can still
-be buffered. It inserted 282 buffers but left the same pin at 0.759 ns
+the global route's wires, to buffer a detoured net before detailed
+routing. It inserted 282 buffers but left the same pin at 0.759 ns
 and A_DIN[23] at 0.605 ns, each on a net of about 1.5 mm round the same
 macro, and setup fell to +0.088 ns in the flow, so it was not kept. Run B
 repairs to 0.53 ns. Its repairs put a buffer beside the pin (a 34 um
