@@ -1,6 +1,102 @@
 Release
 =======
 
+Release 1.6
+-----------
+
+Release 1.6 is commit f4641d1, tagged ``v1.6``. It mends the
+live-interval tag of events in the top's RTL and lays the top out again
+(runs record *Interval tag*). The partitions and the late change's
+partition are release 1.5's, the same to the byte. One ``make signoff
+SIGNOFF_CORES=12`` ran on a fresh clone of f4641d1 with an empty
+``build/`` and an empty home, with a rehearsal of ``.ci/run`` beside it
+for its first 2 minutes. Exit 0 after 2,558 s.
+
+Verdict lines, as printed::
+
+   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+   func slow: setup +0.043 ns, TNS 0.000, hold +0.222 ns, unconstrained 0, ...: pass
+   func fast: setup +2.058 ns, TNS 0.000, hold +0.049 ns, unconstrained 0, ...: pass
+   func slow: setup +0.027 ns, TNS 0.000, hold +0.205 ns, unconstrained 0, ...: pass   (ECO build)
+   func fast: setup +2.054 ns, TNS 0.000, hold +0.045 ns, unconstrained 0, ...: pass   (ECO build)
+   random start: pur_top rtl: 0 of 200 starts failed
+   random start: pur_top gates: 0 of 160 starts failed
+   random start: pur_top_eco rtl: 0 of 200 starts failed
+   random start: pur_top_eco gates: 0 of 160 starts failed
+   targets: 26 passed, 0 failed, 40 reported without a bound   (each build)
+   same layout: build/pur_top/final.def and build/pur_top_eco/final.def are the same, d6faf00b5956db83: pass
+   signoff: the command and the own checks ran clean
+
+Every level ran under the release bars, with the two rows of
+``signoff/pending`` in place. DEF and GDS SHA-256: partition 661f7a89
+and 0eff539f, top d6faf00b and ca3d14e3, ECO partition cb7acf05 and
+5f54a500, ECO top d6faf00b and e7932b61. Two earlier clean runs, of
+commits 14d653f and 2a0dbdd, which differ from the release in comments
+of the top's flow settings, the text of a pending row and documents,
+gave the same DEF and GDS at every level and passed as well, in 2,700 s
+and 2,569 s. The top's synthesized netlist is new (90a564a0) and ``make
+pur_top-equiv`` proved it equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - top setup / hold, sign-off, frozen and ECO
+     - +0.274 / +0.056 ns
+     - +0.480 / +0.068 ns
+   * - partition setup / hold, sign-off, frozen / ECO
+     - +0.116 / +0.090, +0.108 / +0.092 ns
+     - the same
+   * - flat timing, frozen build, slow setup / fast hold
+     - +0.043 / +0.030 ns
+     - +0.043 / +0.049 ns
+   * - flat timing, ECO build
+     - +0.027 / +0.048 ns
+     - +0.027 / +0.045 ns
+   * - power, top frozen / ECO
+     - 186.6 / 189.5 mW
+     - 186.6 / 189.5 mW
+   * - IR drop, partition + top, VDD / VSS, frozen build
+     - 0.385 / 0.425%
+     - 0.400 / 0.419%
+   * - hold cells at the top (``make hold-cells``)
+     - 510
+     - 533
+   * - top global route, edges over capacity
+     - 49 by 56 tracks
+     - 5 by 5 tracks
+   * - cells placed, top
+     - 55,948
+     - 55,824
+
+The figures that fell:
+
+- Hold cells: 533 against 510. The partition inputs take 113 pads
+  (101), the livetime counters 57 (63), the SRAM inputs 7 (4) and the
+  others 128 (114).
+- IR drop on VDD: 0.400% against 0.385%, far inside the 3%.
+- The ECO partitions' clock means: up to +0.141 ns against the top's
+  registers at the slow corner, 0.009 ns inside the 0.15 ns bound
+  (release 1.5: +0.135 ns).
+
+``make antenna-strict`` on the working build's top (the same GDS,
+SHA-256 ca3d14e3) found 0 markers, deck exit 0, after 907 s, beside the
+run of 2a0dbdd. It was not run on the ECO top's GDS in this release.
+
+The tool row ``top_eco_frozen_layout`` was tried again with sign-off
+1.6d and gave the same message.
+
+A rehearsal of ``.ci/run`` on a clean clone of the tag ``v1.6``
+(f4641d1), with an empty home and no other run beside it, printed "ci:
+every step passed" after 1,167 s. One on a clean clone of 2a0dbdd
+passed in 1,127 s, with the release run starting beside it for its last
+2 minutes.
+
 Release 1.5
 -----------
 
