@@ -183,15 +183,9 @@ upper pair channel, and this layout moved that placement again.
 Sign-off
 --------
 
-One ``make signoff SIGNOFF_CORES=12`` of the release commit, on a
-fresh clone with an empty ``build/`` and an empty home, exited 0 (runs
-record *Release*, *Release 1.6*). All four levels ran under the release
-bars::
-
-   SIGNOFF PASS pur_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   SIGNOFF PASS pur_top: 31 passed; not applicable: frozen, rebuilt, faults
-   SIGNOFF PASS pur_group_eco: 31 passed; not applicable: rebuilt, levels, faults
-   SIGNOFF PASS pur_top_eco: 32 passed; not applicable: rebuilt, faults
+The release run, its verdict lines, hashes and the figures shared with
+release 1.5's run are in runs record *Release*, section *Release 1.6*.
+Figures that it does not table, from the same run:
 
 .. list-table::
    :header-rows: 1
@@ -199,27 +193,12 @@ bars::
    * - Figure
      - Release 1.5
      - Release 1.6
-   * - top setup / hold at sign-off, both builds
-     - +0.274 / +0.056 ns
-     - +0.480 / +0.068 ns
-   * - flat setup / hold, frozen build
-     - +0.043 / +0.030 ns
-     - +0.043 / +0.049 ns
-   * - flat setup / hold, ECO build
-     - +0.027 / +0.048 ns
-     - +0.027 / +0.045 ns
    * - slowest pin at the top, slow corner
      - 0.489 ns
      - 0.477 ns
-   * - top cells placed, cell area
-     - 55,948, 1,040,128 um2
-     - 55,824, 1,042,719 um2
-   * - top power with its partitions, frozen / ECO
-     - 186.6 / 189.5 mW
-     - 186.6 / 189.5 mW
-   * - IR drop VDD / VSS, partition and top, frozen build
-     - 0.385 / 0.425%
-     - 0.400 / 0.419%
+   * - top cell area
+     - 1,040,128 um2
+     - 1,042,719 um2
    * - ECO partitions' clock means against the top's, slow corner
      - +0.041 to +0.135 ns
      - +0.107 to +0.141 ns (bound 0.15 ns)
@@ -229,11 +208,6 @@ bars::
    * - top mutants caught, frozen / ECO
      - 26 / 27 of 30
      - 26 / 27 of 30
-
-The partitions' DEF and GDS are release 1.5's to the byte (661f7a89 and
-0eff539f, ECO cb7acf05 and 5f54a500), and so are their sign-off figures.
-The top's DEF is d6faf00b in both builds, and its GDS ca3d14e3 (frozen)
-and e7932b61 (ECO).
 
 The top's clock tree came out 0.25 ns shorter than release 1.5's
 (register mean 2.611 against 2.863 ns at the slow corner, flat
