@@ -756,12 +756,18 @@ all of these hold:
   up to ``W_MAX`` samples later is on its flat top at the sample and the
   keeper still is.
 
-So ``g`` must be at least ``W_MAX``. A write to a partition word takes
-effect with the samples that reach the partition after it, and samples
-already inside the partition finish with the old settings. ``FAST`` and ``BASELINE`` take every
+So ``g`` must be at least ``W_MAX``. ``FAST`` and ``BASELINE`` take every
 value. An accepted write to ``FILTER`` or ``FAST`` starts a fill in every
 lane. Refused writes are answered with OKAY, and you can read the
 register back to see whether a write was taken.
+
+With the AW and W handshake of a write at edge ``h``, a write to
+``FILTER``, ``FAST`` or ``HOLDOFF`` acts from the first sample captured at
+edge ``h + 4`` or later, and earlier samples finish with the old
+settings. For ``FILTER`` and ``FAST`` that sample is sample 0 of the
+fill. ``THRESHOLD`` acts from the first sample captured at edge ``h`` or
+later, and ``LANE_CTRL`` and ``BASELINE`` from the first captured at edge
+``h - 1`` or later, because the lane reads them at later stages.
 
 Where requests meet
 -------------------
