@@ -631,3 +631,13 @@ diagnosis.
      - 0
      - 1,042,720
      - *Interval tag*, *Release*
+   * - partition write edges, scratch bench on the RTL
+     - pur_top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Partition write edges*
