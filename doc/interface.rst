@@ -761,7 +761,7 @@ value. An accepted write to ``FILTER`` or ``FAST`` starts a fill in every
 lane. Refused writes are answered with OKAY, and you can read the
 register back to see whether a write was taken.
 
-With the AW and W handshake of a write at edge ``h``, a write to
+Take ``h`` as the edge of a write's AW and W handshake. A write to
 ``FILTER``, ``FAST`` or ``HOLDOFF`` acts from the first sample captured at
 edge ``h + 4`` or later, and earlier samples finish with the old
 settings. For ``FILTER`` and ``FAST`` that sample is sample 0 of the
